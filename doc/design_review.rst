@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and saw only the requirements and the plan. They worked concrete cases
+through it (ordinary operation, limits, errors and mode changes, and the
+budgets) and reported only faults they could show with a failing case. The
+table keeps each finding, the fix written into the plan and the specification,
+and the test or run that covers it. Later findings of the project are added at
+the end with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A ``beq`` commits with ``cmt_valid`` = 1 and zero register and tag
+       fields. The committed map rewrites r0 and pushes P0, still mapped, on
+       the free list, so P0 is allocated twice. With ``cmt_valid`` = 0 instead,
+       ``tail`` never advances and the eighth branch waits for good.
+     - blocker
+     - A destination-valid bit per commit slot and in the renamed operation.
+       ``tail`` advances on the opened-epoch flag whenever the slot is valid.
+     - bench runs with branches, stores and other operations without a
+       destination committing in both slots, checked against the model's
+       committed map, free counts and live epochs
+   * - DR2
+     - A consumer in O reads ready[P57] = 0 while P57 is on a writeback port.
+       The table sets the bit on the edge that registers the consumer, and the
+       queue snoops ports that no longer carry P57, so the consumer leaves not
+       ready and never issues.
+     - major
+     - The O-stage lookup also compares with the writebacks on the ports and
+       in their input registers, held operations snoop, and the interface
+       states the first writeback cycle that dispatch applies itself.
+     - directed bench cases with the producer's writeback in every cycle from
+       the consumer's S stage to its transfer, and while dispatch holds it back
+   * - DR3
+     - Group A writes P40 for r5 through write register W0, and group B reads
+       r5 on the edge that writes it, so that byte reads back unknown. On the
+       same edge W0 takes B's own write, and B's source becomes P41 or unknown.
+     - major
+     - The write registers are kept for one more cycle as the writes that land
+       on the read edge, and R compares them with the registered selection.
+     - back-to-back dependent groups in every slot combination, with the SRAM
+       model returning unknown bits on a same-edge read and write, on RTL and
+       on the netlists (gate-level runs of sign-off)
+   * - DR4
+     - A return mispredicts with only epoch 0 live. Naming epoch 0 frees tags
+       that committed operations still hold, and naming nothing leaves
+       wrong-path mappings in epoch 0.
+     - blocker
+     - A flush request (``rcv_flush``) that returns the unit to the committed
+       state: ``head`` to ``tail``, all epochs cleared, each free-list head to
+       its tail minus (``PHYS_REGS`` - 32).
+     - bench runs with flushes, including a flush in the same cycle as commits
+       and a flush right after a recovery
+   * - DR5
+     - With a limit of 2, a group of two branches needs three live epochs and
+       waits forever once only the head epoch is live. A four-bit field also
+       accepts 9 to 15.
+     - major
+     - The limit is clamped to 3 to 8, a group renames only when live plus
+       opened stays within it, and lowering the limit only stops new openings.
+     - APB writes of every value 0 to 15 in mid-traffic, with a
+       forward-progress watchdog and a check of the value read back
+   * - DR6
+     - A recovery arrives while dispatch is not ready and a wrong-path group
+       holding tag 0x57 sits in the output register. It transfers in the next
+       cycle while the restored free list hands 0x57 out again.
+     - major
+     - Every group in D, S, R, O and the output queue at the recovery edge is
+       discarded, ``dsp_valid`` is gated by the registered request, and the
+       interface names the first decode transfer renamed afterwards.
+     - recoveries and flushes in every cycle relative to a group in each stage
+       and the queue, with dispatch holding back, checked at the ports
+   * - DR7
+     - APB programs a limit of 4 and a chicken bit, then the core alone is
+       reset. The core copies return to defaults while APB reads still return
+       the programmed values.
+     - major
+     - When the core reset ends, the APB side sends every control value again,
+       and the core renames nothing until it has them. Writes made during the
+       core reset are delivered then.
+     - bench run that programs control values, resets the core alone in
+       mid-traffic, and makes an access in the first cycle after the reset
+   * - DR8
+     - The acknowledge is sampled once on the APB side, the core reset then
+       clears the held data, and the read completes with 0 and no error.
+     - minor
+     - A debug read that overlaps a core reset completes with
+       ``apb_pslverr``, judged on the synchronized ``core_up``. The APB side
+       keeps its own copy of the read value.
+     - debug reads started at several offsets around a core reset, each
+       checked for data or an error
+   * - DR9
+     - A repeated clock trunk along 325 um costs 140 to 175 ps at SS. Port
+       registers at the two ends arrive 70 to 87 ps either side of the mean,
+       against a window of 53 ps.
+     - major
+     - The clock is carried without loads to the middle of the strip and
+       reaches every register through one balanced tree.
+     - the sign-off clocks check at every corner, and the project's skew and
+       insertion-delay script on each routed run
+   * - DR10
+     - The macro Liberty gives 1.345 pJ per edge on ``rclk`` and ``wclk``,
+       about 5 mW per SRAM, and sign-off adds the specification's 1.2 mW. The
+       macro grid carries about 6.4 mW (9 mA) per SRAM, not 1.2 mW.
+     - major
+     - The macro grid and its vias are sized for about 9 mA per SRAM. The
+       specification's 1.2 mW stays as the sign-off figure.
+     - the sign-off ir check, and the current per via read from its segment
+       files for the SRAM feeds
+   * - DR11
+     - Register numbers registered at the north edge are up to 190 um from the
+       search core, and a slot-1 source path then needs 1,081 ps against
+       1,067. The restore register at the east edge leaves about 7 ps on the
+       allocation path, less than revision B's extra level.
+     - minor
+     - Register-number and kind fields take the pins nearest the middle of the
+       north edge and are captured in the central gap with the recovery
+       inputs. The base keeps at least 40 ps on the allocation paths.
+     - placed timing at the slow corner in the trial run record, and the
+       sign-off slack of the allocation paths
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR12
+     - With the fix of DR7 alone, the core leaves reset with the default limit
+       of 8 and renames for about 30 ns before the resent values arrive. With a
+       programmed limit of 4, a burst of branches opens a fifth epoch in that
+       window.
+     - major
+     - ``core_up`` is cleared by the core reset and set by the first control
+       value taken after it. The core renames nothing and holds ``dec_ready``
+       low until then.
+     - bench run with a core reset alone in mid-traffic and decode valid from
+       the first cycle after the reset

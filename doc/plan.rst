@@ -1,0 +1,299 @@
+Emerita-RAT plan
+================
+
+Emerita-RAT is the register rename and recovery unit of the application core.
+It renames two decoded operations per cycle over 32 integer and 32
+floating-point architectural registers, keeps a speculation epoch for every
+open conditional branch, and recovers from a mispredicted branch in one step.
+Each of the SoC's eight cores has one. It is built in ASAP7 as one flat hard
+block, ``rat``, on the core clock of 937.5 MHz (1.0667 ns), which is the
+LPDDR5X-7500 command clock shared with the cluster's memory port. The ports
+and registers are specified in the interface note (Emerita-RAT interface); this
+note gives the design behind them, its sizes and margins, the floorplan and
+the clocking.
+
+We keep one level. The critical loop and the read data of all sixteen SRAMs
+meet in the middle of the strip, so a partition boundary would cut through the
+loop.
+
+Renaming scheme
+---------------
+
+The scheme follows "Towards a Viable Out-of-Order Soft Core: Copy-Free,
+Checkpointed Register Renaming" (Aasaraai and Moshovos, sections 4 and 5),
+widened to two slots and eight lookup ports.
+
+- Every conditional branch opens an epoch. The eight epochs form a circular
+  queue between ``tail`` (oldest open) and ``head`` (where new mappings go).
+- A mapping is written into the epoch table of its epoch, and a dirty bit is
+  set for the register, epoch and rename slot. A lookup searches the dirty bits
+  newest-first from ``head`` back to ``tail`` and takes the tag of the first
+  epoch that holds the register, or the committed map when none does.
+- A recovery reopens the epoch that the mispredicted branch opened: later
+  epochs are dropped, its dirty column is cleared and the free-list heads
+  return to the values saved when it was opened. No map is copied.
+- Commit writes the committed map, pushes the old tag on the free list and
+  retires an epoch for every committed operation that opened one.
+
+Within an epoch at most one of a register's two slot bits is set. A write by
+slot *s* sets its own bit and clears the other slot's bit for that register
+and epoch, because the dirty bits alone cannot tell which of two writes in
+different groups is newer.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - structure
+     - size
+     - storage
+   * - architectural registers
+     - 32 integer, 32 floating point
+     -
+   * - physical tag
+     - 8 bits per class
+     - ``PHYS_REGS`` up to 224
+   * - epochs
+     - 8, numbered 0 to 7, with a wrap bit
+     - flip-flops
+   * - dirty bits
+     - 64 registers x 8 epochs x 2 slots = 1,024
+     - flip-flops
+   * - committed map
+     - 64 x 8 bits = 512
+     - flip-flops
+   * - free list, per class
+     - ``N`` = ``PHYS_REGS`` - 32 entries of 8 bits
+     - flip-flops
+   * - saved free-list heads
+     - 8 epochs x 2 classes
+     - flip-flops
+   * - ready table
+     - 2 x ``PHYS_REGS`` bits
+     - flip-flops
+   * - input queue
+     - 2 groups of 300 bits
+     - flip-flops
+   * - output queue
+     - 4 groups of 380 bits
+     - flip-flops
+   * - epoch tables
+     - 16 x ``fakeregfile_64x64`` (two-port, 64 x 64, bit write mask)
+     - macros, 8.36 x 28 um each
+
+A free list holds every tag that is not in the committed map. Tags of
+uncommitted writers stay in the ring behind ``head`` until they commit, so the
+ring is exactly ``N`` deep and a flush can return them by setting ``head`` to
+``tail`` - ``N``.
+
+An epoch-table word holds one architectural register, and byte *e* holds its
+tag in epoch *e*. Slot 0 writes set 0 and slot 1 writes set 1. Each set has a
+copy for each of the eight lookup ports (three sources and the old destination,
+per slot), so there are 2 x 8 = 16 SRAMs. A write puts the new tag in every
+byte and masks all but the byte of the operation's epoch. A lookup reads one
+word from its two copies and so sees 16 candidate tags.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - stage
+     - cycle
+     - work
+   * - D
+     - 0
+     - the decode transfer is captured in the two-group input queue
+   * - S
+     - 1
+     - allocation term, row select, newest-first search, in-group override,
+       free-list pop, dirty-bit and head update; selection registered, SRAM
+       read address presented, SRAM write registered
+   * - R
+     - 2
+     - SRAM data (16 tags per lookup), the committed tag, the in-group tag and
+       the landed-write bypass are muxed by the registered selection; the
+       registered write is performed
+   * - O
+     - 3
+     - ready lookup with the writeback ports and their input registers, the
+       190-bit operations are assembled into the output queue
+   * - out
+     - 4
+     - ``dsp_valid`` from the output queue head
+
+A group leaves the south edge four cycles after it is taken. The unit holds at
+most four groups between S and dispatch, which is exactly the round trip from
+renaming to the credit returning, so two operations per cycle are sustained
+while dispatch is ready and tags and epochs are free.
+
+The one-cycle loop runs from the dirty-bit, ``head``/``tail`` and restore
+registers through row select, the search and the in-group override to the
+registered selection, and from the free counts, credits and kinds through the
+allocation term to the next dirty bits, ``head`` and free-list pointers. Every
+other path starts or ends in a pipeline register. Three decisions keep the
+loop short:
+
+- The SRAM write of group *n* is registered and performed one cycle later, so
+  the write pins are outside the loop. Group *n*+1's read then meets that write
+  on one edge, and the unknown read is replaced in R by the landed write, which
+  is kept one more cycle and compared with the registered selection
+  (register, epoch and slot).
+- A recovery or flush is registered and applied in the next cycle, in which no
+  group is renamed. The restore therefore never enters the search.
+- ``dsp_ready`` reaches only the output queue and a credit counter. S
+  advances on credits, and ``dec_ready`` is a flip-flop.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - value
+     - note
+   * - period
+     - 1,066.7 ps
+     - 937.5 MHz
+   * - setup uncertainty
+     - 32 ps
+     - specification
+   * - derate, cells and nets
+     - 5%
+     - SRAM 10% (typical view only)
+   * - loop logic and wire at SS, nominal
+     - about 915 ps
+     - (1,066.7 - 32) / 1.05 less about 70 ps of clock-to-output and setup
+   * - decode input to register
+     - about 620 ps
+     - 1,066.7 - 373 - 32, derated
+   * - register to dispatch output
+     - about 620 ps
+     - likewise
+   * - commit and writeback input to register
+     - about 470 ps
+     - 1,066.7 - 533 - 32, derated
+   * - recovery input to register
+     - about 420 ps
+     - 1,066.7 - 587 - 32, derated
+   * - port-register skew window
+     - 53 ps
+     - 5% of the period
+   * - allocation-path reserve for revision B
+     - 40 ps
+     - one AND-OR level and the free-epoch compare
+
+Clocks and resets
+-----------------
+
+- ``clk`` and ``pclk`` are asynchronous. In the shift mode both run at
+  100 MHz and ``scan_en`` is 1.
+- ``rst_n`` and ``presetn`` each pass through a two-flip-flop synchronizer in
+  their own domain. Every other flip-flop has a synchronous reset, because the
+  ASAP7 scan flip-flops have none.
+- Control values (chicken bits and checkpoint limit) cross to the core through
+  a four-phase handshake with held data. Debug reads use a request and
+  acknowledge pair with held data. Both are described in the interface note.
+- SRAMs, clock gates and synchronizers sit behind the wrappers
+  ``rat_sram_64x64``, ``rat_clock_gate`` and ``rat_sync``.
+- The wide payload copies of the S and R stages are clock gated. Port
+  registers are never gated, to keep their skew inside the window.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - module
+     - function
+   * - ``rat``
+     - top, wiring only
+   * - ``rat_input``
+     - D stage, input queue and ``dec_ready``
+   * - ``rat_epoch_ctrl``
+     - ``head``, ``tail``, restore registers, allocation term, recovery and
+       flush
+   * - ``rat_dirty_array``
+     - dirty bits, set, clear and column clear
+   * - ``rat_search``
+     - row select, newest-first search and override for one lookup port
+       (eight instances)
+   * - ``rat_epoch_tables``
+     - sixteen SRAM wrappers, write registers and bypass, R-stage muxes
+   * - ``rat_commit_map``
+     - committed map
+   * - ``rat_free_list``
+     - one class's free list with saved heads (two instances)
+   * - ``rat_ready_table``
+     - ready bits, four writeback ports
+   * - ``rat_commit``
+     - commit registers, map update, frees, epoch retire
+   * - ``rat_output``
+     - O stage, output queue, credits and the dispatch handshake
+   * - ``rat_apb``
+     - APB3 slave, control registers, crossings and debug reads
+
+Floorplan
+---------
+
+The outline is a 5:1 rectangle at 48% starting utilization, counting standard
+cells and macros over the core. With *A* the synthesized cell area plus the
+3,745 um2 of the sixteen SRAMs, the core is *A* / 0.48, its width is the
+square root of 5 *A* / 0.48 and its height a fifth of that. The floorplan
+script computes the outline from the synthesized netlist.
+
+- Decode pins fill the north edge and dispatch pins the south edge, slot 0 in
+  the west half and slot 1 in the east half. The bit order matches on both
+  edges, so each payload bit runs straight down. The register-number and kind
+  fields and ``dec_valid`` take the pins nearest the middle of the north edge.
+- Commit, writeback and recovery pins are on the east edge. APB, clocks,
+  resets and scan pins are on the west edge.
+- The sixteen SRAMs form one row at mid-height. Each lookup port's two copies
+  are a pair, mirrored so that their pin edges face a shared channel that holds
+  the port's R-stage mux. Slot 0's four pairs are in the west half and slot 1's
+  in the east half.
+- A gap in the middle of the row holds the search core, the free lists and the
+  committed map, so the loop stays local. Only the registered selection and the
+  final tags travel along the strip.
+- The ready table and output queue sit along the south edge, and the APB block
+  and its synchronizers at the west end.
+- Signals use M1 to M7.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails with straps above, and reaches each SRAM's M4
+supply pins through a macro grid. Static IR drop is at most 3% of the supply per
+rail. The sign-off power adds the specification's 1.2 mW per SRAM to the macro
+Liberty's own clock-pin energy (1.345 pJ per edge on ``rclk`` and ``wclk``,
+about 5 mW at 937.5 MHz), so the macro grid and its vias are sized for about
+6.4 mW, or 9 mA at 0.7 V, per SRAM.
+
+Clock tree
+----------
+
+The clock enters at the west edge and is carried without loads to the middle
+of the strip, where one balanced tree reaches every register. A trunk fed from
+one end would put the port registers at the two ends 70 to 90 ps either side of
+the mean arrival, against the window of 53 ps. The SRAM clock pins join the
+register tree after it is built. SLVT cells stay at or below 32% of cells.
+
+Revision B
+----------
+
+Revision B lets indirect jumps and returns open an epoch when at least two
+epochs are free, so conditional branches never starve. It changes only the
+allocation term in ``rat_epoch_ctrl``, using the kind bits that the decode
+payload already carries to the D stage. It is a patch in eco/ and a script on
+the routed revision-A database, proved equivalent to the patched RTL and signed
+off with its own configuration. Outline, pins, macros, grid and clock tree stay
+frozen, and at most 2% of instances change.
