@@ -437,8 +437,8 @@ ignores writes, and completes without error.
      - ``LIMIT``
      - RW
      - 8
-     - bits 3:0: checkpoint limit; a write below 3 sets 3 and a write above 8
-       sets 8
+     - bits 3:0: checkpoint limit; a write of ``apb_pwdata`` bits 3:0 below 3
+       sets 3 and above 8 sets 8
    * - 0x008
      - ``STATUS``
      - RO, core
@@ -496,20 +496,36 @@ APB side out of reset to start.
 Debug reads
 ~~~~~~~~~~~
 
-A debug read starts at the ``pclk`` edge that ends its first access cycle, when
-no earlier read is in flight (``dbg_req`` 0 and its synchronized acknowledge 0).
-``dbg_req`` rises with the register index held beside it. The core takes the
-register's value at the ``clk`` edge after the synchronized request is first
-seen high, holds it, and raises ``dbg_ack``; it lowers ``dbg_ack`` after the
-synchronized request is seen low. At the ``pclk`` edge where the synchronized
-``dbg_ack`` is seen high, the APB side takes the value and lowers ``dbg_req``,
-and ``apb_pready`` is high in the next cycle with that value on
-``apb_prdata``.
+A debug read is an APB read of ``STATUS``, ``FREE`` or ``MAP[i]``. It waits in
+its access phase, with ``apb_pready`` low, until no earlier read is in flight
+(``dbg_req`` 0 and its synchronized acknowledge 0); at a normal rate it shows
+four wait states.
 
-A debug read completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 when
-the synchronized ``core_up`` is 0 at any ``pclk`` edge from its first access
-cycle to its completing edge. A read that finds ``core_up`` 0 when it starts
-raises no request and completes in the next cycle with the error.
+1. At the first ``pclk`` edge of its access phase with no read in flight, if
+   the synchronized ``core_up`` is 1, ``dbg_req`` rises with the register index
+   (``apb_paddr`` bits 7:2 and whether it is a ``MAP`` entry) held beside it.
+   If the synchronized ``core_up`` is 0, no request is raised and the read
+   completes in the next cycle with the error.
+2. The core synchronizes ``dbg_req``. At the ``clk`` edge after the
+   synchronized request is first seen high, the core takes the register's
+   value into a holding register and raises ``dbg_ack``. It lowers ``dbg_ack``
+   at the edge after the synchronized request is seen low. The holding
+   register keeps its value through a core reset, so a value taken before a
+   reset is never replaced by 0 without an error.
+3. At the ``pclk`` edge where the synchronized ``dbg_ack`` is seen high, the
+   APB side copies the held value and lowers ``dbg_req``. ``apb_pready`` is
+   high in the next cycle, for exactly one cycle.
+
+The read completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 when the
+synchronized ``core_up`` is 0 at any ``pclk`` edge of its access phase, or in
+the cycle in which ``apb_pready`` is high. Otherwise ``apb_prdata`` carries the
+value taken by the core. All twelve address bits are decoded, so an address
+with bits 1:0 not 0 is not listed. ``apb_pready`` is high only in an access
+phase, and ``apb_pslverr`` only with it.
+
+After an APB reset the synchronizers start at 0, so a debug read in the first
+two cycles finds ``core_up`` 0 and completes with the error, and the control
+values are sent twice in a row.
 
 Resets
 ------
