@@ -299,12 +299,13 @@ condition below holds at the start of cycle *t*:
 - no recovery or flush was presented in cycle *t*-1, whether it is applied or
   ignored
 - fewer than four groups are outstanding, counting every group renamed
-  earlier that has not transferred on dispatch by the end of cycle *t*-1
+  earlier that has neither transferred on dispatch by the end of cycle *t*-1
+  nor been discarded
 - for each class, the valid destinations of that class in the group do not
   outnumber the free tags of the class
-- ``live`` + *k* does not exceed the checkpoint limit, where *k* is the number
-  of valid conditional branches in the group and ``live`` is the number of open
-  epochs
+- *k* = 0, or ``live`` + *k* does not exceed the checkpoint limit, where *k*
+  is the number of valid conditional branches in the group and ``live`` is the
+  number of open epochs
 - chicken bit ``throttle`` is 0, or no group was renamed in cycle *t*-1
 - chicken bit ``serialize`` is 0, or *k* = 0, or ``live`` = 1
 
@@ -536,7 +537,8 @@ before resets that domain. The first such edge comes two edges after the
 first edge that samples the reset low, and the last one comes one edge after
 the first edge that samples it high. Whatever the ports of that domain present
 in a cycle that ends at a resetting edge is ignored, and no transfer completes
-at such an edge. ``rst_n`` must stay low for at least three ``pclk`` periods,
+at such an edge, so ``dec_ready`` and ``dsp_valid`` are 0 in every such
+cycle. ``rst_n`` must stay low for at least three ``pclk`` periods,
 so that the APB side sees every core reset.
 
 .. list-table::
