@@ -169,7 +169,10 @@ Ports
 Every port but the clocks, resets and scan belongs to ``clk`` except the
 ``apb_`` ports, which belong to ``pclk``. The commit, writeback and recovery
 inputs have no ready signal and are taken in every cycle in which the core
-domain is out of reset.
+domain is out of reset. A field whose valid bit is 0 carries no defined value and is
+not used: ``dec_op`` of an invalid slot, the ``cmt_`` fields of an invalid
+slot, ``wb_class`` and ``wb_tag`` of an invalid port, and ``rcv_epoch``
+without ``rcv_valid``.
 
 Operation formats
 -----------------
