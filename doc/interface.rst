@@ -377,7 +377,8 @@ branch opened. It is applied in cycle *r*+1 when *e* is open and is not
 - 1. It then takes effect at edge *r*+2: ``head`` becomes *e*, the mappings of
 epoch *e* are cleared, and the free-list heads return to the values saved when
 *e* was opened. A recovery naming any other epoch is ignored, and the
-ignored-recovery count in ``STATUS`` goes up by one, saturating at 255.
+ignored-recovery count in ``STATUS`` goes up by one at edge *r*+2, saturating
+at 255.
 
 A flush (``rcv_flush``) presented in cycle *f* returns the unit to the committed
 state and is never ignored. Commits presented in the same cycle apply first. At
