@@ -1,0 +1,65 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 32 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+# Shift mode holds the scan enable high.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The epoch-table SRAMs have a typical view only, so they take 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# CORE CLOCK PORTS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+set core_in [get_ports {dec_valid dec_op dsp_ready cmt_* wb_* rcv_valid rcv_epoch rcv_flush
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_out [get_ports {dec_ready dsp_valid dsp_op
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 4000 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 4000 $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+# APB CLOCK PORTS
+set apb [at_mean_arrival pclk]
+
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata scan_in[8]}]
+set apb_out [get_ports {apb_prdata apb_pready apb_pslverr scan_out[8]}]
+set_input_delay {*}$apb -max 4000 $apb_in
+set_input_delay {*}$apb -min 0 $apb_in
+set_output_delay {*}$apb -max 4000 $apb_out
+set_output_delay {*}$apb -min 0 $apb_out
+
+# RESETS
+# rst_n and presetn are asynchronous and enter two-flop synchronizers. They are launched from their
+# own clock so that the synchronizer input counts as an endpoint, bounded to one core period, and
+# hold is dropped because the synchronizer takes any arrival.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
+set_max_delay -ignore_clock_latency 1066.667 -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# CROSSINGS
+# Control values and debug reads cross as data held beside a request that passes a two-flop
+# synchronizer, so the receiving clock takes the data two or more of its cycles after it changes.
+# Data into the core is bounded to two core periods, data into the APB side to one, and hold is
+# dropped, which has no meaning between asynchronous clocks.
+set_max_delay -ignore_clock_latency 2133.333 -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1066.667 -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,34 @@
+source flow/setup.tcl
+
+# GLOBAL PLACEMENT
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_placement -timing_driven -routability_driven -density 0.60
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+source flow/checks.tcl
+check_supplies
+check_constraints
+check_macros
+
+# SAVE
+write_db $::env(BUILD)/place.odb
+write_def $::env(BUILD)/place.def
+write_verilog $::env(BUILD)/place.v
+
+# TIMING AT SS
+estimate_parasitics -placement
+puts "STAGE SUMMARY place"
+report_setup_figures
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout cap slew}

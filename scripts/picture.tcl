@@ -1,0 +1,13 @@
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_lef $::env(MACRO_LEF)
+read_def $::env(PICTURE_DEF)
+
+# Cells and SRAMs, without the supply rails and straps that would hide them.
+set options {}
+foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M4 Layers/M5 Layers/M6} {
+    lappend options -display_option [list $control false]
+}
+save_image -width 2400 {*}$options $::env(PICTURE)
