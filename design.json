@@ -75,10 +75,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/setup.tcl",
+    "config": "Makefile",
     "sdc": [
-      "constraints/rat_func.sdc",
-      "constraints/rat_shift.sdc"
+      "constraints/rat_func.sdc"
     ]
   },
   "goal": {

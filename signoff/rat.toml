@@ -29,3 +29,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# The locked budgets name the scan ports only in shift mode. In func they are held by
+# case analysis and keep the decode budget, so every endpoint stays constrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.373]
+output_ns = [0.0, 0.373]

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Each step runs to the end; the summary line counts the steps that passed and failed.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s)"
+    fi
+    tail -n 4 "build/ci/$name.log"
+}
+
+# A run whose verdict is FAIL or ERROR exits non-zero; PARTIAL and OPEN exit 0.
+step function signoff run signoff/rat.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
+step flow make ci-flow
+step vt-share make vt-share
+step vt-share-fail make vt-share-fail
+step reset-xcheck make reset-xcheck
+step reset-xcheck-fail make reset-xcheck-fail
+step scan-shift make scan-shift
+step scan-shift-fail make scan-shift-fail
+
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
