@@ -76,7 +76,15 @@ each ``clk`` edge, what the note assigns to that edge:
 - the APB side register by register: ``CTRL``, ``LIMIT`` with its clamp, the
   pending flag, the four-phase control handshake, ``core_up``, and the debug
   read request and acknowledge, each crossing through two flip-flops in the
-  receiving clock
+  receiving clock and reset by the receiving domain's reset
+- the core's debug holding register, which a core reset leaves alone, and the
+  read error, which follows the synchronized ``core_up`` over the access phase
+
+A debug read therefore has one expected outcome even when a core reset lands
+after the core took the value and before the APB side copied it. The read
+returns the value taken before the reset when the synchronized ``core_up`` is
+1 throughout its access phase, the ``apb_pready`` cycle included, and the error
+with ``apb_prdata`` = 0 otherwise.
 
 Comparison
 ----------
@@ -92,12 +100,13 @@ Comparison
    * - ``dsp_op``
      - each slot whose ``dsp_valid`` bit is 1, all 190 bits
    * - ``apb_pready``
-     - every access cycle, and every cycle that ends at a resetting ``pclk``
-       edge (must be 0)
+     - every ``pclk`` cycle from the third edge after time zero, and 0 outside
+       access cycles and in cycles that end at a resetting ``pclk`` edge
+   * - ``apb_pslverr``
+     - every ``pclk`` cycle from the third edge, and 0 in every cycle where
+       ``apb_pready`` is 0
    * - ``apb_prdata``
      - when ``apb_pready`` is high in the access cycle of a read
-   * - ``apb_pslverr``
-     - when ``apb_pready`` is high in an access cycle
 
 Comparisons use four-state inequality, so an unknown bit on a compared output
 fails. A mismatch prints the cycle, the port, both values and, for ``dsp_op``,
@@ -175,7 +184,9 @@ work is outstanding, or after 30,000 cycles.
      - control values programmed, core reset alone in mid-traffic, writes during
        the reset, an out-of-range recovery and a decode group in the first cycle
        after it, 28 debug reads with the reset starting 0 to 54 cycles after the
-       read, and 8 reads started during a reset
+       read, and 8 reads started during a reset. Eight of the 28 reads have the
+       reset between the core's take and the APB copy, four ending with the
+       error and four with the value
      - DR7, DR8
    * - ``+test=apb_reset``
      - APB reset alone in mid-traffic at 12 offsets into a run of accesses, with
@@ -203,7 +214,8 @@ work is outstanding, or after 30,000 cycles.
 
 The end of each run prints a tally of writebacks that met a waiting source, by
 cycles after the consumer was renamed (0 is its S stage, 7 stands for seven or
-more), and the number of debug reads whose held value a core reset cleared.
+more), and the number of debug reads with a core reset between the core's take
+and the APB copy, by outcome.
 
 Interpretations
 ---------------
@@ -212,23 +224,18 @@ Where the interface note leaves a case open, the model takes these readings:
 
 - A group without a conditional branch is not held by the checkpoint limit,
   because lowering the limit below ``live`` only stops new openings.
-- ``apb_pready`` outside an access cycle is left free, except in reset.
 - A debug read that is still in flight when a later read reaches its first
   access cycle makes the later read start at the first edge of its access at
   which ``dbg_req`` and the synchronized acknowledge are both 0. Its error
   window starts at its first access cycle.
 - The ignored-recovery count changes at edge *r* + 2, like an applied recovery.
-- A debug read whose held value was cleared by a core reset before the APB side
-  took it, where the synchronized ``core_up`` was still 1 at every edge, may
-  complete either with the error or with the value taken before the reset. A
-  zero without the error fails.
 
 Not checked
 -----------
 
 - Scan shift and ``scan_out``, which the scan simulation covers.
 - Timing, and the netlists, which sign-off runs with this bench.
-- ``dsp_op`` of invalid slots, ``apb_prdata`` of writes and ``apb_pready``
-  outside access cycles, which the specification leaves free.
+- ``dsp_op`` of invalid slots, and ``apb_prdata`` of writes and of cycles with
+  ``apb_pready`` low, which the specification leaves free.
 - The workload figure is printed and not judged by the bench.
 - Clock edges that meet, and reset pulses shorter than three ``pclk`` periods.

@@ -31,13 +31,12 @@ package rat_model_pkg;
   } apb_inputs_t;
 
   typedef struct {
-    bit         judge_ready;
+    bit         judged;            // apb_pready and apb_pslverr are compared
     bit         ready;
-    bit         judge_error;
+    bit         error;
     bit         judge_data;
     bit [31:0]  data;
-    bit         error;
-    bit         ambiguous;
+    bit         straddled;         // a core reset came between the take and the copy
   } apb_expect_t;
 
   typedef struct {
@@ -98,7 +97,7 @@ package rat_model_pkg;
     bit             debug_req_sync;
     bit             debug_ack;
     bit [31:0]      debug_data;
-    bit             debug_cleared;     // a core reset came after the held value was taken
+    bit             debug_reset_seen;  // a core reset came after the held value was taken
     decode_group_t  input_queue[$];
     renamed_group_t output_queue[$];
     bit             renamed_last;
@@ -137,8 +136,8 @@ package rat_model_pkg;
     bit [11:0]      dreq_addr;
     int             read_state;
     bit             read_error;
-    bit             read_ambiguous;
     bit [31:0]      read_data;
+    bit             read_straddled;
 
     function new();
       cycle = 0;
@@ -323,7 +322,7 @@ package rat_model_pkg;
       debug_req_meta = 0;
       debug_req_sync = 0;
       debug_ack = 0;
-      debug_cleared = 1;
+      debug_reset_seen = 1;
     endfunction
 
     // CORE EDGE
@@ -427,7 +426,7 @@ package rat_model_pkg;
       // debug read handshake
       if (debug_req_sync && !debug_ack) begin
         debug_data = debug_value;
-        debug_cleared = 0;
+        debug_reset_seen = 0;
         debug_ack = 1;
       end else if (!debug_req_sync && debug_ack) begin
         debug_ack = 0;
@@ -568,8 +567,8 @@ package rat_model_pkg;
       dreq_addr = 0;
       read_state = READ_IDLE;
       read_error = 0;
-      read_ambiguous = 0;
       read_data = 0;
+      read_straddled = 0;
     endfunction
 
     // APB EDGE
@@ -629,13 +628,12 @@ package rat_model_pkg;
         READ_IDLE, READ_WAIT: begin
           if (read_state == READ_IDLE) begin
             read_error = 0;
-            read_ambiguous = 0;
+            read_straddled = 0;
           end
           if (!up_seen)
             read_error = 1;
           if (!dreq && !dack_seen) begin
             if (!up_seen) begin
-              read_data = 0;
               read_state = READ_DONE;
             end else begin
               dreq = 1;
@@ -652,8 +650,8 @@ package rat_model_pkg;
           if (dack_seen) begin
             dreq = 0;
             read_state = READ_DONE;
-            read_data = read_error ? 32'd0 : debug_data;
-            read_ambiguous = !read_error && debug_cleared;
+            read_data = debug_data;
+            read_straddled = debug_reset_seen;
           end
         end
         default: ;
@@ -665,23 +663,19 @@ package rat_model_pkg;
       apb_expect_t result = '{default: 0};
       if (apb_edges < 3)
         return result;
-      if (!preset_sync) begin
-        result.judge_ready = 1;
+      result.judged = 1;
+      if (!preset_sync || !(in.psel && in.penable))
         return result;
-      end
-      if (!(in.psel && in.penable))
-        return result;
-      result.judge_ready = 1;
       if (!in.pwrite && is_core_register(in.paddr)) begin
+        // The synchronized core_up of the completing cycle counts as well, so the
+        // error can come from the same edge that copies the value.
         result.ready = read_state == READ_DONE;
-        result.judge_error = result.ready;
+        result.error = result.ready && (read_error || !up_sync);
         result.judge_data = result.ready;
-        result.data = read_data;
-        result.error = read_error;
-        result.ambiguous = read_ambiguous;
+        result.data = result.error ? 32'd0 : read_data;
+        result.straddled = result.ready && read_straddled;
       end else begin
         result.ready = 1;
-        result.judge_error = 1;
         result.judge_data = !in.pwrite;
         if (in.paddr == ADDR_CTRL)
           result.data = {30'd0, ctrl};

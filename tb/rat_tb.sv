@@ -176,14 +176,15 @@ module rat_tb;
   logic         seen_pready;
   logic [31:0]  seen_prdata;
   logic         seen_pslverr;
-  int           ambiguous_reads = 0;
+  int           straddled_errors = 0;
+  int           straddled_values = 0;
 
   always @(posedge pclk) begin
     apb_inputs_t next;
     model.apb_edge(apb_in);
 
     // the access phase that just ended
-    if (apb_phase == PHASE_ACCESS && apb_expected.judge_ready && apb_expected.ready) begin
+    if (apb_phase == PHASE_ACCESS && apb_expected.judged && apb_expected.ready) begin
       apb_result_data[apb_current.ticket] = seen_prdata;
       apb_result_error[apb_current.ticket] = seen_pslverr;
       apb_result_dropped[apb_current.ticket] = 0;
@@ -225,21 +226,19 @@ module rat_tb;
     seen_pready = apb_pready;
     seen_prdata = apb_prdata;
     seen_pslverr = apb_pslverr;
-    if (apb_expected.judge_ready && apb_pready !== apb_expected.ready)
-      fail($sformatf("apb_pready expected %b got %b (paddr %h pwrite %b)", apb_expected.ready, apb_pready, apb_in.paddr, apb_in.pwrite));
-    if (apb_expected.judge_ready && apb_expected.ready) begin
-      if (apb_expected.ambiguous) begin
-        // The held value was cleared by a core reset before the APB side took it.
-        ambiguous_reads++;
-        if (!(apb_pslverr === 1'b1 && apb_prdata === 32'd0) && !(apb_pslverr === 1'b0 && apb_prdata === apb_expected.data))
-          fail($sformatf("debug read across a core reset (paddr %h): expected an error, or %h without one, got prdata %h pslverr %b",
-                         apb_in.paddr, apb_expected.data, apb_prdata, apb_pslverr));
-      end else begin
-        if (apb_expected.judge_error && apb_pslverr !== apb_expected.error)
-          fail($sformatf("apb_pslverr expected %b got %b (paddr %h pwrite %b)", apb_expected.error, apb_pslverr, apb_in.paddr, apb_in.pwrite));
-        if (apb_expected.judge_data && apb_prdata !== apb_expected.data)
-          fail($sformatf("apb_prdata expected %h got %h (paddr %h)", apb_expected.data, apb_prdata, apb_in.paddr));
-      end
+    if (apb_expected.judged) begin
+      if (apb_pready !== apb_expected.ready)
+        fail($sformatf("apb_pready expected %b got %b (psel %b penable %b paddr %h pwrite %b)",
+                       apb_expected.ready, apb_pready, apb_in.psel, apb_in.penable, apb_in.paddr, apb_in.pwrite));
+      if (apb_pslverr !== apb_expected.error)
+        fail($sformatf("apb_pslverr expected %b got %b (psel %b penable %b paddr %h pwrite %b)",
+                       apb_expected.error, apb_pslverr, apb_in.psel, apb_in.penable, apb_in.paddr, apb_in.pwrite));
+      if (apb_expected.judge_data && apb_prdata !== apb_expected.data)
+        fail($sformatf("apb_prdata expected %h got %h (paddr %h pslverr %b)", apb_expected.data, apb_prdata, apb_in.paddr, apb_expected.error));
+      if (apb_expected.straddled && apb_expected.error)
+        straddled_errors++;
+      else if (apb_expected.straddled)
+        straddled_values++;
     end
   end
 
@@ -357,7 +356,8 @@ module rat_tb;
     foreach (model.wakeup_offsets[i])
       tally = {tally, $sformatf(" %0d", model.wakeup_offsets[i])};
     $display("writebacks meeting a waiting source, 0 to 7 cycles after renaming:%s", tally);
-    $display("debug reads whose held value a core reset cleared: %0d", ambiguous_reads);
+    $display("debug reads with a core reset between take and copy: %0d with the error, %0d with the value",
+             straddled_errors, straddled_values);
     $display("BENCH PASS");
     $finish;
   endtask
