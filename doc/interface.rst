@@ -14,9 +14,9 @@ Notation
 Cycle *t* of a clock runs from its rising edge *t* to its rising edge *t+1*. A
 value "in cycle *t*" is the value sampled at edge *t+1*. A transfer on a
 valid/ready pair happens in cycle *t* when both are high in that cycle.
-``PHYS_REGS`` is the number of physical registers per class (192 unless the
-plan says otherwise) and ``N`` = ``PHYS_REGS`` - 32 is the depth of each free
-list.
+``PHYS_REGS`` is the number of physical registers per class (176, set by the
+first synthesis as the plan describes) and ``N`` = ``PHYS_REGS`` - 32 is the
+depth of each free list.
 
 Ports
 -----

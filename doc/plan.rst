@@ -55,7 +55,7 @@ Sizes
      -
    * - physical tag
      - 8 bits per class
-     - ``PHYS_REGS`` up to 224
+     - ``PHYS_REGS`` = 176 of a class
    * - epochs
      - 8, numbered 0 to 7, with a wrap bit
      - flip-flops
@@ -83,6 +83,40 @@ Sizes
    * - epoch tables
      - 16 x ``fakeregfile_64x64`` (two-port, 64 x 64, bit write mask)
      - macros, 8.36 x 28 um each
+
+``PHYS_REGS`` was set by the first synthesis of the full-size RTL. The
+specification plans about 48,000 standard cells and accepts 160 to 224 physical
+registers per class at unchanged throughput. We synthesized four sizes at the
+slow corner with the flow's settings (run record "Sizing by the first
+synthesis") and took the one nearest 48,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``PHYS_REGS``
+     - standard cells
+     - flip-flops
+     - cell area (um2)
+   * - 160
+     - 44,214
+     - 7,376
+     - 6,075
+   * - 176
+     - 47,427
+     - 7,684
+     - 6,452
+   * - 192
+     - 49,998
+     - 7,972
+     - 6,788
+   * - 208
+     - 51,956
+     - 8,260
+     - 7,039
+
+With ``PHYS_REGS`` = 176 each free list is 144 entries deep. The workload run
+still sustains 2.00 operations per cycle.
 
 A free list holds every tag that is not in the committed map. Tags of
 uncommitted writers stay in the ring behind ``head`` until they commit, so the

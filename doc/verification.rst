@@ -28,7 +28,7 @@ Bench structure
      - the top: clocks, the design as ``dut``, the APB master, the comparison,
        the runs and the final check
 
-``PHYS_REGS`` is a single localparam at the top of ``rat_tb`` (192). The model
+``PHYS_REGS`` is a single localparam at the top of ``rat_tb`` (176, as in the RTL). The model
 and the traffic take it as a class parameter, and the design keeps its own
 default.
 

@@ -2,7 +2,7 @@
 module rat_ready_table
   import rat_pkg::*;
 #(
-  parameter int PHYS_REGS = 192
+  parameter int PHYS_REGS = 176
 ) (
   input  logic clk,
   input  logic rst,

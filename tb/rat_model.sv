@@ -78,7 +78,7 @@ package rat_model_pkg;
     return (int'(later) - int'(earlier) + 8) % 8;
   endfunction
 
-  class rat_model #(int PHYS_REGS = 192);
+  class rat_model #(int PHYS_REGS = 176);
     localparam int N = PHYS_REGS - 32;
 
     // CORE DOMAIN

@@ -4,7 +4,7 @@ module rat_tb;
   import rat_model_pkg::*;
   import rat_traffic_pkg::*;
 
-  localparam int PHYS_REGS = 192;
+  localparam int PHYS_REGS = 176;
   localparam int N = PHYS_REGS - 32;
   localparam int STALL_LIMIT = 600;
 

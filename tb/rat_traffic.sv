@@ -40,7 +40,7 @@ package rat_traffic_pkg;
     int         writeback_cycle;
   } rob_entry_t;
 
-  class rat_traffic #(int PHYS_REGS = 192);
+  class rat_traffic #(int PHYS_REGS = 176);
     localparam int N = PHYS_REGS - 32;
 
     rat_model #(PHYS_REGS) model;
