@@ -10,4 +10,8 @@ set options {}
 foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M4 Layers/M5 Layers/M6} {
     lappend options -display_option [list $control false]
 }
-save_image -width 2400 {*}$options $::env(PICTURE)
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE)
