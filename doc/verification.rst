@@ -239,3 +239,20 @@ Not checked
   ``apb_pready`` low, which the specification leaves free.
 - The workload figure is printed and not judged by the bench.
 - Clock edges that meet, and reset pulses shorter than three ``pclk`` periods.
+
+Coverage and mutants
+--------------------
+
+Sign-off measures coverage and draws mutants from the RTL over all twelve runs; ``make ci``
+runs both on every landing.
+
+- Coverage: 100% of lines and 100% of branches (sign-off coverage check, run at commit
+  13fcf0c). No exclusion is needed.
+- Mutants: the bars of 26 of 30 over all modules and 14 of 20 in control logic are met. One
+  mutant survives every run: mutant 19 inverts the reset value of the slot-1 dirty bit of one
+  register in epoch column 2 (``rtl/rat_dirty_array.sv``, the reset branch). Epoch 2 becomes
+  open only through an opening, a recovery or a flush, and each of these clears its column
+  first, so no input sequence can observe the reset value of that column. The prover did not
+  decide it within its time, so it stays listed as a survivor rather than as proved equivalent.
+  Only the reset value of column 0, the epoch that is open after reset, can be observed, and
+  mutants there are caught.
