@@ -299,25 +299,25 @@ transfer.
 The oldest group in the input queue is renamed in cycle *t* when every
 condition below holds at the start of cycle *t*:
 
-- no recovery or flush was presented in cycle *t*-1, whether it is applied or
+- no recovery or flush was presented in cycle *t* - 1, whether it is applied or
   ignored
 - fewer than four groups are outstanding, counting every group renamed
-  earlier that has neither transferred on dispatch by the end of cycle *t*-1
+  earlier that has neither transferred on dispatch by the end of cycle *t* - 1
   nor been discarded
 - for each class, the valid destinations of that class in the group do not
   outnumber the free tags of the class
 - *k* = 0, or ``live`` + *k* does not exceed the checkpoint limit, where *k*
   is the number of valid conditional branches in the group and ``live`` is the
   number of open epochs
-- chicken bit ``throttle`` is 0, or no group was renamed in cycle *t*-1
+- chicken bit ``throttle`` is 0, or no group was renamed in cycle *t* - 1
 - chicken bit ``serialize`` is 0, or *k* = 0, or ``live`` = 1
 
 Otherwise the group waits and is tried again in the next cycle. A group is
 renamed whole. A group renamed in cycle *s* is offered on dispatch from cycle
-*s*+3, behind any older group that has not transferred, so a group that meets
+*s* + 3, behind any older group that has not transferred, so a group that meets
 no stall leaves the south edge four cycles after it was taken at the north
 edge. Groups leave in the order they were taken. A group transferred on decode
-in cycle *t* can be renamed at the earliest in cycle *t*+1.
+in cycle *t* can be renamed at the earliest in cycle *t* + 1.
 
 Each valid operation of a group renamed in cycle *s*, slot 0 first:
 
@@ -355,12 +355,12 @@ Lowering it below ``live`` only stops new openings until commits bring
 Commit
 ------
 
-Commit inputs presented in cycle *c* take effect at edge *c*+2, for slot 0 and
+Commit inputs presented in cycle *c* take effect at edge *c* + 2, for slot 0 and
 then slot 1:
 
 - with ``cmt_dst_valid``, the committed map entry of the register is set to
   ``cmt_new_tag`` and ``cmt_old_tag`` is pushed at the back of the class's
-  free list, where it can be allocated from cycle *c*+2
+  free list, where it can be allocated from cycle *c* + 2
 - with ``cmt_epoch_open``, ``tail`` advances by one, with or without a
   destination
 
@@ -372,17 +372,17 @@ Recovery and flush
 ------------------
 
 A recovery presented in cycle *r* names the epoch *e* that the mispredicted
-branch opened. It is applied in cycle *r*+1 when *e* is open and is not
+branch opened. It is applied in cycle *r* + 1 when *e* is open and is not
 ``tail`` in that cycle, that is when 1 <= (*e* - ``tail``) mod 8 <= ``live``
-- 1. It then takes effect at edge *r*+2: ``head`` becomes *e*, the mappings of
+- 1. It then takes effect at edge *r* + 2: ``head`` becomes *e*, the mappings of
 epoch *e* are cleared, and the free-list heads return to the values saved when
 *e* was opened. A recovery naming any other epoch is ignored, and the
-ignored-recovery count in ``STATUS`` goes up by one at edge *r*+2, saturating
+ignored-recovery count in ``STATUS`` goes up by one at edge *r* + 2, saturating
 at 255.
 
 A flush (``rcv_flush``) presented in cycle *f* returns the unit to the committed
 state and is never ignored. Commits presented in the same cycle apply first. At
-edge *f*+2 ``head`` becomes ``tail``, every epoch's mappings are cleared, and
+edge *f* + 2 ``head`` becomes ``tail``, every epoch's mappings are cleared, and
 each free-list head is set to its tail minus ``N``, so exactly the tags of
 uncommitted writers return to the free list. A flush presented with a recovery
 in the same cycle wins, and the recovery is neither applied nor counted.
@@ -391,13 +391,13 @@ An applied recovery or a flush presented in cycle *r* discards every group
 taken on decode in cycle *r* or earlier that has not transferred on dispatch by
 the end of cycle *r*:
 
-- ``dsp_valid`` is 0 in cycle *r*+1, and no discarded group is offered later
+- ``dsp_valid`` is 0 in cycle *r* + 1, and no discarded group is offered later
 - the first decode transfer renamed on the restored state is the first one in
-  cycle *r*+1 or later; ``dec_ready`` in cycle *r*+1 is as the queue stood
-  before the discard, and from cycle *r*+2 it is high
-- no group is renamed in cycle *r*+1
+  cycle *r* + 1 or later; ``dec_ready`` in cycle *r* + 1 is as the queue stood
+  before the discard, and from cycle *r* + 2 it is high
+- no group is renamed in cycle *r* + 1
 
-An ignored recovery discards nothing, but no group is renamed in cycle *r*+1.
+An ignored recovery discards nothing, but no group is renamed in cycle *r* + 1.
 
 Writeback
 ---------
@@ -405,12 +405,12 @@ Writeback
 Each writeback port carries one result per cycle. The ready table holds one bit
 per tag and class, all 1 after reset. A tag's bit is cleared at the end of the
 cycle that allocates it, and a writeback presented in cycle *w* sets its bit at
-edge *w*+2. When both meet on one edge, the clear wins.
+edge *w* + 2. When both meet on one edge, the clear wins.
 
-A renamed group is looked up in the ready table in cycle *s*+2, two cycles
+A renamed group is looked up in the ready table in cycle *s* + 2, two cycles
 after renaming. A valid source's ``ready`` bit is 1 when its tag's bit is set
-after edge *s*+2, or a writeback of the tag (with its class) was presented in
-any cycle from *s*+1 up to the cycle before the operation transfers on dispatch.
+after edge *s* + 2, or a writeback of the tag (with its class) was presented in
+any cycle from *s* + 1 up to the cycle before the operation transfers on dispatch.
 Dispatch must therefore apply every writeback presented in the transfer cycle
 and later itself. Writing back a tag that is not allocated to a dispatched
 operation breaks the protocol.
@@ -573,8 +573,8 @@ Requests on one resource
 
    * - case
      - outcome
-   * - mapping written by group *n* and read by group *n*+1 in the next cycle
-     - group *n*+1 sees it; epoch tables written on the edge of the read are
+   * - mapping written by group *n* and read by group *n* + 1 in the next cycle
+     - group *n* + 1 sees it; epoch tables written on the edge of the read are
        bypassed inside the unit
    * - two slots of one group write one register
      - slot 1's mapping is the newer one; slot 1's lookup of it returns slot

@@ -174,7 +174,7 @@ other path starts or ends in a pipeline register. Three decisions keep the
 loop short:
 
 - The SRAM write of group *n* is registered and performed one cycle later, so
-  the write pins are outside the loop. Group *n*+1's read then meets that write
+  the write pins are outside the loop. Group *n* + 1's read then meets that write
   on one edge, and the unknown read is replaced in R by the landed write, which
   is kept one more cycle and compared with the registered selection
   (register, epoch and slot).
