@@ -1,0 +1,119 @@
+Revision B
+==========
+
+Revision B lets an indirect jump (``kind`` = 2) or a return (``kind`` = 3) open a speculation
+epoch while at least two epochs stay free, so conditional branches never run out of them. A
+jump or return that opens an epoch behaves exactly like a conditional branch that opens one.
+It sets ``epoch_open``, writes its own destination in the old epoch, saves the free-list heads,
+is the target of a recovery to the epoch it opened and advances ``tail`` at commit. Ports,
+formats and registers are unchanged.
+
+The revision-A sources stay as they are, so that make rebuilds the frozen database. The change
+is carried by three patches, which make applies to copies under ``build/eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - files
+     - change
+   * - ``rtl.patch``
+     - ``rtl/rat_pkg.sv``, ``rtl/rat_epoch_ctrl.sv``
+     - the allocation term
+   * - ``bench.patch``
+     - ``tb/rat_model.sv``, ``tb/rat_traffic.sv``, ``tb/rat_tb.sv``, ``design.json``
+     - the rule in the reference model, counts of the cases it meets, and the run ``jumps``
+       in place of the second random seed
+   * - ``doc.patch``
+     - ``doc/interface.rst``
+     - the interface of revision B
+
+Rule
+----
+
+A valid jump or return opens an epoch when ``serialize`` is 0 and limit - ``live`` - *m* >= 2,
+where *m* counts the epochs opened by older operations of its own group. It never holds its
+group back. The rename condition still counts only conditional branches, so a jump or return
+that cannot open an epoch is renamed like any other operation. The interface text gives the
+rule with examples.
+
+In ``rat_epoch_ctrl`` the rule adds the decode of kinds 2 and 3, two compares of ``live_q``
+with the limit (two and three epochs free) and one AND-OR level in front of ``opens``. No
+register is added. The room check and ``serialize_ok`` now use the branch count instead of
+the number of openings.
+
+Running it
+----------
+
+The targets are in ``mk/eco.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``eco-patch``
+     - copies ``rtl/``, ``tb/``, ``doc/`` and ``design.json`` to ``build/eco/`` and applies the
+       patches. The copied ``design.json`` names the patched files.
+   * - ``eco-bench``
+     - all twelve runs of the revision-B bench on the revision-B RTL in Verilator
+   * - ``eco-bench-4state``
+     - the same runs in the four-state simulator
+   * - ``eco-bench-fail``
+     - the revision-A bench on the revision-B RTL and the revision-B bench on the revision-A
+       RTL, each of which must fail
+   * - ``eco-synth``
+     - the flow's synthesis on the patched copy, into ``build/eco/synth.v``
+
+``signoff/rat_eco.toml`` points at ``build/eco/design.json``, so ``make eco-patch`` must run
+before sign-off.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - revision-B bench, revision-B RTL, Verilator
+     - 12 of 12 runs pass, about 3 s of simulation in all
+   * - revision-B bench, revision-B RTL, four-state simulator
+     - 12 of 12 runs pass
+   * - revision-A bench, revision-B RTL
+     - 11 of 12 runs fail at the first jump that opens an epoch (the workload run has no jumps)
+   * - revision-B bench, revision-A RTL
+     - the run ``jumps`` fails at cycle 78, where a return should have opened an epoch
+   * - sign-off, design and bench
+     - pass (``--only design,bench``)
+
+In the run ``jumps`` the bench met 202 jumps that opened with exactly two epochs free and 264
+with more, 901 that stayed closed with one free and 754 with none, and 215 under
+``serialize``. It recovered to 156 epochs that a jump or return opened and committed 170 such
+openers. The run fails when any of these counts is 0. Two wrong versions of the RTL were tried
+on it and both failed: one that ignores the opening by slot 0 when slot 1 holds a jump, and
+one that lets jumps open epochs under ``serialize``.
+
+Synthesis with the flow's settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - flip-flops
+     - cell area (um2)
+   * - revision A
+     - 47,427
+     - 7,684
+     - 6,451.8
+   * - revision B
+     - 48,192
+     - 7,684
+     - 6,536.8
+
+Synthesis maps the whole block afresh, so most of the difference of 765 cells lies in logic
+that the change does not touch. ``rat_epoch_ctrl`` alone grows from 423
+to 435 cells when mapped for area, and from 453 to 523 cells against a 1,067 ps clock. The
+layout ECO must therefore copy only the changed cones and never take the resynthesized
+netlist whole.

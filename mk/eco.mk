@@ -1,0 +1,89 @@
+# REVISION B
+# The patches in eco/ apply to copies under build/eco/, so the revision-A sources stay as they are.
+ECO_DIR := build/eco
+ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/doc.patch
+ECO_THREADS := 4
+ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+ECO_BENCH = $(ECO_DIR)/tb/rat_model.sv $(ECO_DIR)/tb/rat_traffic.sv $(ECO_DIR)/tb/rat_tb.sv
+BASE_BENCH := tb/rat_model.sv tb/rat_traffic.sv tb/rat_tb.sv
+BENCH_MODELS = $(MACRO_MODEL) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CLOCK_PLUSARG := +period_ns=1.066667
+VERILATOR_FLAGS := --binary --timing -j $(ECO_THREADS) --top-module rat_tb -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-TIMESCALEMOD
+
+.PHONY: eco-patch eco-bench eco-bench-4state eco-bench-fail eco-synth
+
+# PATCHED COPY
+# The design description of revision B names the patched copies, relative to the repository.
+eco-patch:
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/doc $(ECO_DIR)/design.json
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb doc design.json $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) < $$patch || exit 1; done
+	sed -i -e 's|"rtl/|"$(ECO_DIR)/rtl/|' -e 's|"tb/|"$(ECO_DIR)/tb/|' -e 's|"doc/|"$(ECO_DIR)/doc/|' \
+	    $(ECO_DIR)/design.json
+	@echo "patched copy in $(ECO_DIR)"
+
+# BENCH BUILDS
+# eco_build NAME, RTL files, bench files
+define eco_build
+	rm -rf $(ECO_DIR)/$(1)
+	mkdir -p $(ECO_DIR)/$(1)
+	verilator $(VERILATOR_FLAGS) --Mdir $(ECO_DIR)/$(1)/obj $(2) $(BENCH_MODELS) $(3) -o Vrat_tb \
+	    > $(ECO_DIR)/$(1)/build.log 2>&1
+endef
+
+# eco_runs NAME, simulator command: every run of the revision-B bench, one log each
+define eco_runs
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(ECO_DIR)/design.json > $(ECO_DIR)/$(1)/runs.txt
+	@passed=0; failed=0; \
+	while read -r arguments; do \
+	    log=$(ECO_DIR)/$(1)/$$(echo "$$arguments" | tr -d '+' | tr ' =' '_-').log; \
+	    start=$$(date +%s%N); \
+	    $(2) $$arguments $(CLOCK_PLUSARG) > $$log 2>&1 < /dev/null; \
+	    code=$$?; \
+	    milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
+	    seconds=$$((milliseconds / 1000)).$$((milliseconds % 1000 / 100)); \
+	    if [ $$code -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        passed=$$((passed + 1)); echo "PASS $$arguments ($$seconds s)"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$arguments ($$seconds s)"; grep -m 3 "^cycle\|BENCH FAIL\|Error" $$log; \
+	    fi; \
+	done < $(ECO_DIR)/$(1)/runs.txt; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+# REVISION-B BENCH, REVISION-B RTL
+eco-bench: eco-patch
+	$(call eco_build,bench,$(ECO_RTL),$(ECO_BENCH))
+	$(call eco_runs,bench,$(ECO_DIR)/bench/obj/Vrat_tb)
+
+eco-bench-4state: eco-patch
+	mkdir -p $(ECO_DIR)/bench_4state
+	printf '%s\n' $(ECO_RTL) $(BENCH_MODELS) $(ECO_BENCH) > $(ECO_DIR)/bench_4state/files.f
+	$(call eco_runs,bench_4state,$(SIM_4STATE_RUN) -f $(ECO_DIR)/bench_4state/files.f --top rat_tb)
+
+# CROSSED BENCHES
+# Each bench must fail on the other revision's RTL, which shows that the change is visible at the
+# ports and that the revision-B bench checks it.
+eco-bench-fail: eco-patch
+	$(call eco_build,base_bench,$(ECO_RTL),$(BASE_BENCH))
+	$(call eco_build,base_rtl,$(RTL_FILES),$(ECO_BENCH))
+	-$(ECO_DIR)/base_bench/obj/Vrat_tb +test=nodest $(CLOCK_PLUSARG) > $(ECO_DIR)/base_bench/nodest.log 2>&1
+	@if grep -qx "BENCH PASS" $(ECO_DIR)/base_bench/nodest.log; then \
+	    echo "the revision-A bench passed on the revision-B RTL"; exit 1; fi
+	@grep -m 1 -A 2 "^cycle" $(ECO_DIR)/base_bench/nodest.log
+	@grep -q "BENCH FAIL" $(ECO_DIR)/base_bench/nodest.log
+	-$(ECO_DIR)/base_rtl/obj/Vrat_tb +test=jumps $(CLOCK_PLUSARG) > $(ECO_DIR)/base_rtl/jumps.log 2>&1
+	@if grep -qx "BENCH PASS" $(ECO_DIR)/base_rtl/jumps.log; then \
+	    echo "the revision-B bench passed on the revision-A RTL"; exit 1; fi
+	@grep -m 1 -A 2 "^cycle" $(ECO_DIR)/base_rtl/jumps.log
+	@grep -q "BENCH FAIL" $(ECO_DIR)/base_rtl/jumps.log
+	@echo "each bench failed on the other revision's RTL, as it must"
+
+# SYNTHESIS
+# The flow's own synthesis target, on the patched copy and in its own build folder.
+eco-synth: eco-patch
+	$(MAKE) synth BUILD=$(ECO_DIR) THREADS=$(ECO_THREADS) RTL_FILES="$(ECO_RTL)"
