@@ -27,45 +27,28 @@
        take[0][slot] = has_destination[slot] & ~head_op[slot].destination.register_class;
        take[1][slot] = has_destination[slot] & head_op[slot].destination.register_class;
        need_integer = need_integer + {1'b0, take[0][slot]};
-@@ -84,6 +86,10 @@
-   // stays a local change.
+@@ -85,6 +87,9 @@
+   logic [1:0] opens_term;
    logic [1:0] opens;
-   logic [1:0] opened_count;
-+  logic [1:0] branch_count;
+   logic [1:0] branch_count;
 +  logic spare_two;                                   // limit - live >= 2
 +  logic spare_three;                                 // limit - live >= 3
 +  logic jump_allowed;
    logic room_integer;
    logic room_float;
    logic room_epochs;
-@@ -91,7 +97,15 @@
+@@ -92,7 +97,13 @@
    logic serialize_ok;
  
    always_comb begin
--    opens = branch;
-+    branch_count = {1'b0, branch[0]} + {1'b0, branch[1]};
-+
+-    opens_term = branch;
 +    // A jump or return opens an epoch only when two stay free for it, and never holds its group
-+    // back. The compare reads registers alone and settles in parallel with the kind decode.
++    // back. The compare reads registers alone and settles beside the kind decode.
 +    spare_two = ({1'b0, live_q} + 5'd2) <= {1'b0, core_limit};
 +    spare_three = ({1'b0, live_q} + 5'd3) <= {1'b0, core_limit};
 +    jump_allowed = ~core_chicken[1];
-+    opens[0] = branch[0] | (jump[0] & jump_allowed & spare_two);
-+    opens[1] = branch[1] | (jump[1] & jump_allowed & (opens[0] ? spare_three : spare_two));
-     opened_count = {1'b0, opens[0]} + {1'b0, opens[1]};
++    opens_term[0] = branch[0] | (jump[0] & jump_allowed & spare_two);
++    opens_term[1] = branch[1] | (jump[1] & jump_allowed & (opens_term[0] ? spare_three : spare_two));
+     branch_count = {1'b0, branch[0]} + {1'b0, branch[1]};
  
      room_integer = (need_integer == 2'd0)
-@@ -100,10 +114,10 @@
-     room_float = (need_float == 2'd0)
-                | ((need_float == 2'd1) & (free_float != 9'd0))
-                | ((need_float == 2'd2) & (free_float[8:1] != 8'd0));
--    // A group that opens nothing proceeds even when a lowered limit is below live.
--    room_epochs = (opened_count == 2'd0) | (({1'b0, live_q} + {3'b0, opened_count}) <= {1'b0, core_limit});
-+    // A group without a conditional branch proceeds even when a lowered limit is below live.
-+    room_epochs = (branch_count == 2'd0) | (({1'b0, live_q} + {3'b0, branch_count}) <= {1'b0, core_limit});
-     throttle_ok = ~core_chicken[0] | ~renamed_q;
--    serialize_ok = ~core_chicken[1] | (opened_count == 2'd0) | (live_q == 4'd1);
-+    serialize_ok = ~core_chicken[1] | (branch_count == 2'd0) | (live_q == 4'd1);
- 
-     rename = head_valid
-            & core_up

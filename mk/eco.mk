@@ -6,7 +6,8 @@ ECO_THREADS := 4
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
 ECO_BENCH = $(ECO_DIR)/tb/rat_model.sv $(ECO_DIR)/tb/rat_traffic.sv $(ECO_DIR)/tb/rat_tb.sv
 BASE_BENCH := tb/rat_model.sv tb/rat_traffic.sv tb/rat_tb.sv
-BENCH_MODELS = $(MACRO_MODEL) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_MODELS = $(MACRO_MODEL) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 CLOCK_PLUSARG := +period_ns=1.066667
 VERILATOR_FLAGS := --binary --timing -j $(ECO_THREADS) --top-module rat_tb -Wno-fatal -Wno-lint -Wno-style \
     -Wno-TIMESCALEMOD

@@ -82,8 +82,9 @@ module rat_epoch_ctrl
   // ALLOCATION TERM
   // Keep the choice of openers and every room check in this block, so that the revision B term
   // stays a local change.
+  logic [1:0] opens_term;
   logic [1:0] opens;
-  logic [1:0] opened_count;
+  logic [1:0] branch_count;
   logic room_integer;
   logic room_float;
   logic room_epochs;
@@ -91,8 +92,8 @@ module rat_epoch_ctrl
   logic serialize_ok;
 
   always_comb begin
-    opens = branch;
-    opened_count = {1'b0, opens[0]} + {1'b0, opens[1]};
+    opens_term = branch;
+    branch_count = {1'b0, branch[0]} + {1'b0, branch[1]};
 
     room_integer = (need_integer == 2'd0)
                  | ((need_integer == 2'd1) & (free_integer != 9'd0))
@@ -100,10 +101,10 @@ module rat_epoch_ctrl
     room_float = (need_float == 2'd0)
                | ((need_float == 2'd1) & (free_float != 9'd0))
                | ((need_float == 2'd2) & (free_float[8:1] != 8'd0));
-    // A group that opens nothing proceeds even when a lowered limit is below live.
-    room_epochs = (opened_count == 2'd0) | (({1'b0, live_q} + {3'b0, opened_count}) <= {1'b0, core_limit});
+    // A group without a conditional branch proceeds even when a lowered limit is below live.
+    room_epochs = (branch_count == 2'd0) | (({1'b0, live_q} + {3'b0, branch_count}) <= {1'b0, core_limit});
     throttle_ok = ~core_chicken[0] | ~renamed_q;
-    serialize_ok = ~core_chicken[1] | (opened_count == 2'd0) | (live_q == 4'd1);
+    serialize_ok = ~core_chicken[1] | (branch_count == 2'd0) | (live_q == 4'd1);
 
     rename = head_valid
            & core_up
@@ -117,6 +118,19 @@ module rat_epoch_ctrl
            & serialize_ok;
   end
 
+  // ECO POINT
+  // Each opener signal passes a buffer instantiated here, so that a later change of the
+  // allocation term can rewrite the buffer's input on the routed database and leave its loads.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_opens
+    BUFx2_ASAP7_75t_R u_eco_buffer (
+      .A(opens_term[slot]),
+      .Y(opens[slot])
+    );
+  end
+
+  logic [1:0] opened_count;
+
+  assign opened_count = {1'b0, opens[0]} + {1'b0, opens[1]};
   assign slot_open = opens;
 
   // EPOCH OF EACH SLOT
