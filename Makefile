@@ -15,6 +15,7 @@ corner_libs = $(foreach vt,$(VT_FLAVOURS),\
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(strip $(call corner_libs,SS))
+FAST_LIBS := $(strip $(call corner_libs,FF))
 MACRO_LIB := $(LIB_DIR)/fakeregfile_64x64.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -28,17 +29,19 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
 RTL_FILES ?= rtl/rat_pkg.sv $(filter-out rtl/rat_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/rat_func.sdc
 
-export BUILD THREADS PLATFORM_DIR SLOW_LIBS MACRO_LIB TECH_LEF CELL_LEFS MACRO_LEF
+export BUILD THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIB TECH_LEF CELL_LEFS MACRO_LEF
 export DONT_USE RTL_FILES SDC_FUNC
 export TMPDIR := /tmp
 
 STAGE := python3 scripts/stage.py
 KIT_ENV := --env SLOW_LIBS MACRO_LIB TECH_LEF CELL_LEFS MACRO_LEF DONT_USE THREADS
+LAYOUT_ENV := $(KIT_ENV) FAST_LIBS LAYOUT_HOOKS
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan place eqcheck early check check-fail picture ci-flow ci clean
+.PHONY: all synth floorplan place cts route finish gds eqcheck early check check-fail picture pictures
+.PHONY: clock-window clock-window-fail check-routed check-routed-fail sram-feed sram-feed-fail signoff ci-flow ci clean
 
-all: place
+all: gds
 
 $(BUILD):
 	mkdir -p $@
@@ -52,11 +55,11 @@ synth: | $(BUILD)
 	@python3 scripts/netlist_stats.py $(BUILD)/synth.v --lef $(CELL_LEFS) $(MACRO_LEF)
 
 # LAYOUT
-# layout_stage NAME, input database, extra inputs
+# layout_stage NAME, input database, extra inputs, output name if not NAME
 define layout_stage
 	@$(STAGE) $(1) --stamp $(BUILD)/$(1).stamp \
-	    --inputs $(2) flow/$(1).tcl $(FLOW_COMMON) $(3) $(KIT_ENV) \
-	    --outputs $(BUILD)/$(1).odb $(BUILD)/$(1).def \
+	    --inputs $(2) flow/$(1).tcl $(FLOW_COMMON) $(3) $(LAYOUT_ENV) \
+	    --outputs $(BUILD)/$(or $(4),$(1)).odb $(BUILD)/$(or $(4),$(1)).def \
 	    -- 'STAGE_INPUT=$(2) $(PNR_RUN) -log $(BUILD)/$(1).log flow/$(1).tcl > /dev/null'
 	@$(PNR_SUMMARY) $(BUILD)/$(1).log
 endef
@@ -68,6 +71,28 @@ floorplan: synth
 
 place: floorplan
 	$(call layout_stage,place,$(BUILD)/scan_swap.odb,flow/scan_stitch.tcl)
+
+cts: place
+	$(call layout_stage,cts,$(BUILD)/place.odb,$(wildcard $(LAYOUT_HOOKS)/cts.tcl))
+
+route: cts
+	$(call layout_stage,route,$(BUILD)/cts.odb)
+
+finish: route
+	$(call layout_stage,finish,$(BUILD)/route.odb,,final)
+
+# GDS
+# The SRAM has no drawn layout, so its cell stays empty in the merged GDS.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: finish
+	@$(STAGE) gds --stamp $(BUILD)/gds.stamp \
+	    --inputs $(BUILD)/final.def scripts/merge_gds.py $(KIT_ENV) \
+	    --outputs $(BUILD)/final.gds \
+	    -- 'python3 scripts/merge_gds.py $(BUILD)/final.def $(BUILD)/final.gds --top $(DESIGN) \
+	        --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) \
+	        --gds $(CELL_GDS) --allow-empty fakeregfile_64x64 > $(BUILD)/gds.log 2>&1'
+	@tail -1 $(BUILD)/gds.log
 
 clean:
 	rm -rf $(BUILD)
@@ -102,11 +127,87 @@ check-fail: place
 	@grep "FAIL lookup port 2 orientation" $(BUILD)/flipped_sram.log
 	@echo "the layout check failed on the flipped SRAM, as it must"
 
-# PICTURE
+# PICTURES
+OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+
 picture: place
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE=$(BUILD)/place.png \
-	    openroad -exit -no_splash -threads $(THREADS) scripts/picture.tcl > $(BUILD)/picture.log 2>&1
+	PICTURE_DEF=$(BUILD)/place.def PICTURE=$(BUILD)/place.png $(OPENROAD_VIEW) scripts/picture.tcl > $(BUILD)/picture.log 2>&1
 	@echo "wrote $(BUILD)/place.png"
+
+pictures: finish
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$(BUILD)/final.png PICTURE_WIDTH=1000 \
+	    $(OPENROAD_VIEW) scripts/picture.tcl > $(BUILD)/final_picture.log 2>&1
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$(BUILD)/congestion.png PICTURE_TABLE=$(BUILD)/congestion_rudy.csv \
+	    $(OPENROAD_VIEW) scripts/congestion_picture.tcl > $(BUILD)/congestion_picture.log 2>&1
+	$(ROUTE_CONGESTION) $(BUILD)/route.log > $(BUILD)/congestion.txt
+	@echo "wrote $(BUILD)/final.png, $(BUILD)/congestion.png, $(BUILD)/congestion_rudy.csv and $(BUILD)/congestion.txt"
+
+# CLOCK WINDOW
+# Clock arrival at the port registers against the mean, at both corners, on the extracted
+# routed design.
+CLOCK_WINDOW = STAGE_INPUT=$(BUILD)/final.odb WINDOW_SPEF=$(BUILD)/final.spef $(PNR_RUN)
+
+clock-window: finish
+	$(CLOCK_WINDOW) -log $(BUILD)/clock_window.log scripts/clock_window.tcl > /dev/null
+	@grep -E "^(clk|pclk|FAIL|CLOCK WINDOW)" $(BUILD)/clock_window.log
+
+# Six buffers ahead of the clock pin of a register on the dsp_valid path must put it outside the window.
+clock-window-fail: finish
+	@if WINDOW_EDIT=tests/cases/clock_window/late_port_register.tcl $(CLOCK_WINDOW) \
+	    -log $(BUILD)/clock_window_late.log scripts/clock_window.tcl > /dev/null; then \
+	    echo "the clock window check passed a late port register"; exit 1; fi
+	@grep -E "^(FAIL|CLOCK WINDOW)" $(BUILD)/clock_window_late.log
+	@grep -q "port registers outside the window" $(BUILD)/clock_window_late.log
+	@echo "the clock window check failed on the late port register, as it must"
+
+# ROUTED LAYOUT
+check-routed: finish
+	$(LAYOUT_CHECK) --placed $(BUILD)/final.def
+
+# The routed DEF with dec_ready moved to the south edge must fail the pin-edge check.
+check-routed-fail: finish
+	sed -f tests/cases/routed_pin_side.sed $(BUILD)/final.def > $(BUILD)/routed_pin_side.def
+	@if $(LAYOUT_CHECK) --placed $(BUILD)/routed_pin_side.def > $(BUILD)/routed_pin_side.log; then \
+	    echo "the layout check passed a pin on the wrong edge"; exit 1; fi
+	@grep "FAIL pin edges" $(BUILD)/routed_pin_side.log
+	@echo "the layout check failed on the pin on the wrong edge, as it must"
+
+# SRAM FEEDS
+# Current per via on each SRAM's supply feed, from the segment currents of sign-off's drop analysis.
+SIGNOFF_OUT := build/signoff/rat
+SRAM_FEED = python3 scripts/sram_feed.py --def $(BUILD)/final.def --lef $(MACRO_LEF)
+FEED_CURRENTS = $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
+
+sram-feed:
+	$(SRAM_FEED) $(FEED_CURRENTS)
+
+# The first SRAM's feed vias at twice the share that the grid was sized for must fail the check.
+sram-feed-fail:
+	mkdir -p $(CHECKS_DIR)/sram_feed
+	python3 tests/cases/sram_feed/overload_one_sram.py --def $(BUILD)/final.def --lef $(MACRO_LEF) \
+	    $(SIGNOFF_OUT)/ir/VDD.current.csv $(CHECKS_DIR)/sram_feed/VDD.current.csv
+	@if $(SRAM_FEED) $(CHECKS_DIR)/sram_feed/VDD.current.csv > $(CHECKS_DIR)/sram_feed/overload.log; then \
+	    echo "the SRAM feed check passed an overloaded feed"; exit 1; fi
+	@grep "^FAIL" $(CHECKS_DIR)/sram_feed/overload.log
+	@tail -1 $(CHECKS_DIR)/sram_feed/overload.log
+	@echo "the SRAM feed check failed on the overloaded feed, as it must"
+
+# SIGN-OFF
+SIGNOFF_JOBS := 8
+SIGNOFF_FLAGS ?=
+
+# Sign-off and the project's checks all run, each on the final views, and the target fails if
+# any of them does.
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) reset-xcheck XCHECK_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) vt-share VT_DESIGN=$(BUILD)/final.def || status=1; \
+	$(MAKE) clock-window || status=1; \
+	$(MAKE) check-routed || status=1; \
+	$(MAKE) sram-feed || status=1; \
+	exit $$status
 
 # CI
 ci-flow:

@@ -7,7 +7,9 @@ global_placement -timing_driven -routability_driven -density 0.60
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
-# ELECTRICAL REPAIR
+# PORT BUFFERS AND ELECTRICAL REPAIR
+# Every switching port meets a buffer of its own, so the outside driver and load see one cell.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 

@@ -4,10 +4,25 @@ foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
 read_lef $::env(MACRO_LEF)
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+# Stages from the clock tree on set corners to {slow fast} before they source this file. The SRAM
+# has one typical view, which serves both corners under the derates of the constraints.
+if {![info exists corners]} {
+    set corners slow
 }
-read_liberty $::env(MACRO_LIB)
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $::env([string toupper $corner]_LIBS) {
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner $::env(MACRO_LIB)
+    }
+} else {
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty $lib
+    }
+    read_liberty $::env(MACRO_LIB)
+}
 
 # DESIGN
 set design_input $::env(STAGE_INPUT)
@@ -26,6 +41,11 @@ foreach query $sdc_queries {
     rename $query sdc_$query
     proc $query {args} [string map [list QUERY $query] {
         set options [lrange $args 0 end-1]
+        # Queries by object or filter, which the sign-off helper makes once the tree is built,
+        # carry no pattern to check.
+        if {"-of_objects" in $args || "-filter" in $args} {
+            return [sdc_QUERY {*}$args]
+        }
         foreach pattern [lindex $args end] {
             if {[llength [sdc_QUERY {*}$options $pattern]] == 0} {
                 error "constraint query 'QUERY $pattern' matches nothing"

@@ -18,6 +18,8 @@ def strip(text, port):
     if declarations != 1:
         sys.exit(f"expected one declaration of output {port}, found {declarations}")
     text = re.sub(rf"^\s*assign\s+{name}(\s*\[\d+\])?\s*=.*?;\s*\n", "", text, flags=re.M)
+    # Port buffers drive the port straight from their output pin, which is left open.
+    text = re.sub(rf"\(\s*{name}\s*(\[\d+\])?\s*\)", "()", text)
     if re.search(rf"\b{name}\b", text):
         sys.exit(f"{port} is still used in the netlist")
     return text

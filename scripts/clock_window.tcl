@@ -1,0 +1,114 @@
+set corners {slow fast}
+set clock_tree_built 1
+source flow/setup.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+if {[info exists ::env(WINDOW_SPEF)] && $::env(WINDOW_SPEF) ne ""} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(WINDOW_SPEF)
+    }
+} else {
+    estimate_parasitics -placement
+}
+if {[info exists ::env(WINDOW_EDIT)] && $::env(WINDOW_EDIT) ne ""} {
+    source $::env(WINDOW_EDIT)
+}
+
+# Registers on port paths must take the clock within 5% of the period of the mean register
+# arrival at every corner, and the tree's insertion delay is reported beside it.
+set window_share 0.05
+set failures 0
+
+proc arrival_at {pin corner clock} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk|pclk)$}]
+set from_ports [get_fanout -from [get_ports $data_inputs] -endpoints_only -flat -only_cells]
+set to_ports [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]
+set port_cells {}
+foreach cell [concat $from_ports $to_ports] {
+    dict set port_cells [get_full_name $cell] 1
+}
+
+foreach clock {clk pclk} {
+    set period [get_property [get_clocks $clock] period]
+    set window [expr {$window_share * $period}]
+    set pins {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+        set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+        if {[$master isBlock]} continue
+        lappend pins $pin
+    }
+    if {![llength $pins]} {
+        puts "FAIL $clock: no registers found"
+        incr failures
+        continue
+    }
+    foreach corner $corners {
+        set arrivals {}
+        set missing {}
+        foreach pin $pins {
+            set time [arrival_at $pin $corner $clock]
+            if {$time eq ""} {
+                lappend missing [get_full_name $pin]
+                continue
+            }
+            dict set arrivals [get_full_name [get_cells -of_objects $pin]] $time
+        }
+        if {[llength $missing]} {
+            puts "FAIL $clock $corner: no clock arrival at [llength $missing] registers, such as [lrange $missing 0 2]"
+            incr failures
+            continue
+        }
+        if {[info exists ::env(WINDOW_TABLE)]} {
+            set table [open $::env(WINDOW_TABLE).$clock.$corner.tsv w]
+            dict for {name time} $arrivals {
+                puts $table [format "%s\t%.1f\t%d" $name $time [dict exists $port_cells $name]]
+            }
+            close $table
+        }
+        set times [dict values $arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set earliest [tcl::mathfunc::min {*}$times]
+        set latest [tcl::mathfunc::max {*}$times]
+        set port_count 0
+        set worst 0.0
+        set worst_name ""
+        set outside {}
+        dict for {name time} $arrivals {
+            if {![dict exists $port_cells $name]} continue
+            incr port_count
+            set offset [expr {$time - $mean}]
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+                set worst_name $name
+            }
+            if {abs($offset) > $window} {
+                lappend outside $name
+            }
+        }
+        puts [format "%-4s %-4s registers %5d  insertion %.1f to %.1f ps  mean %.1f ps  skew %.1f ps" \
+            $clock $corner [llength $times] $earliest $latest $mean [expr {$latest - $earliest}]]
+        puts [format "%-4s %-4s port registers %d  worst %+.1f ps (%s)  window %.1f ps" \
+            $clock $corner $port_count $worst $worst_name $window]
+        if {!$port_count} {
+            puts "FAIL $clock $corner: no register on a port path"
+            incr failures
+        }
+        if {[llength $outside]} {
+            puts "FAIL $clock $corner: [llength $outside] port registers outside the window, such as [lrange $outside 0 2]"
+            incr failures
+        }
+    }
+}
+
+if {$failures} {
+    puts "CLOCK WINDOW FAIL: $failures faults"
+    exit 1
+}
+puts "CLOCK WINDOW PASS"
