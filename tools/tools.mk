@@ -11,7 +11,8 @@ PNR_RUN = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
 export LAYOUT_HOOKS := tools/hooks
 
 # EQUIVALENCE
-EQCHECK_RUN = sh tools/eqcheck.sh
+EQUIVALENCE_SCRIPT := tools/eqcheck.sh
+EQUIVALENCE_RUN = sh $(EQUIVALENCE_SCRIPT)
 
 # STAGE SUMMARIES
 # The stage's own summary, up to the first full path, the placer's last density overflow and the
