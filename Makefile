@@ -38,7 +38,7 @@ KIT_ENV := --env SLOW_LIBS MACRO_LIB TECH_LEF CELL_LEFS MACRO_LEF DONT_USE THREA
 LAYOUT_ENV := $(KIT_ENV) FAST_LIBS LAYOUT_HOOKS
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts route finish gds eqcheck early check check-fail picture pictures
+.PHONY: all synth floorplan place cts route finish gds equivalence early check check-fail picture pictures
 .PHONY: clock-window clock-window-fail check-routed check-routed-fail sram-feed sram-feed-fail signoff ci-flow ci clean
 
 all: gds
@@ -99,12 +99,12 @@ clean:
 
 # EQUIVALENCE
 # The placed netlist, scan stitched, against the RTL with scan_en held at 0.
-eqcheck: place
-	@$(STAGE) eqcheck --stamp $(BUILD)/eqcheck.stamp \
-	    --inputs $(BUILD)/place.v $(RTL_FILES) tools/eqcheck.sh $(KIT_ENV) \
-	    --outputs $(BUILD)/eqcheck/report.json \
-	    -- '$(EQCHECK_RUN) $(BUILD)/place.v $(BUILD)/stages $(BUILD)/eqcheck > $(BUILD)/eqcheck.log 2>&1'
-	@tail -3 $(BUILD)/eqcheck.log
+equivalence: place
+	@$(STAGE) equivalence --stamp $(BUILD)/equivalence.stamp \
+	    --inputs $(BUILD)/place.v $(RTL_FILES) $(EQUIVALENCE_SCRIPT) $(KIT_ENV) \
+	    --outputs $(BUILD)/equivalence/report.json \
+	    -- '$(EQUIVALENCE_RUN) $(BUILD)/place.v $(BUILD)/stages $(BUILD)/equivalence > $(BUILD)/equivalence.log 2>&1'
+	@tail -3 $(BUILD)/equivalence.log
 
 # SIGN-OFF, EARLY
 SIGNOFF_CONFIG ?= signoff/rat.toml
@@ -213,7 +213,7 @@ signoff: gds
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) check-fail
@@ -223,3 +223,4 @@ ci:
 	bash scripts/ci.sh
 
 include mk/checks.mk
+include mk/eco.mk

@@ -1,5 +1,14 @@
 source flow/setup.tcl
 
+# ECO POINT
+# The two buffers that carry the allocation term's opener signals are where a later functional
+# change attaches, so no repair may remove, merge or resize them.
+set eco_buffers [get_cells -hierarchical *g_opens*u_eco_buffer]
+if {[llength $eco_buffers] != 2} {
+    error "expected two ECO buffers, found [llength $eco_buffers]"
+}
+set_dont_touch $eco_buffers
+
 # OUTLINE
 # The core is a 5:1 rectangle that holds the synthesized cells and the SRAMs at 48%.
 set utilization 0.48
