@@ -302,6 +302,135 @@ script computes the outline from the synthesized netlist.
   and its synchronizers at the west end.
 - Signals use M1 to M7.
 
+Layout flow
+-----------
+
+The layout is built in stages, each from the database of the one before, and
+each stage writes an .odb and a DEF. A stage runs again only when the content
+of its inputs changes (netlist, scripts, constraints and kit settings), which a
+hash stamp beside its database records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - stage
+     - work
+   * - ``synth``
+     - synthesis at the slow corner with RVT, LVT and SLVT mixed; register
+       names and polarity are kept for the equivalence check
+   * - ``floorplan``
+     - outline from the synthesized area, SRAM row, edge pins, taps
+   * - ``grid``
+     - M1 and M2 rails, M5 and M6 straps, SRAM grid on M5
+   * - ``scan_swap``
+     - every plain flip-flop but the crossing receivers becomes a scan
+       flip-flop of the same size and flavour
+   * - ``place``
+     - global placement, port buffers, scan stitching by location,
+       electrical repair, legalization
+   * - ``cts``
+     - clock trunk and trees, SRAM clock leaves, timing repair at both corners
+   * - ``route``
+     - global and detailed routing on M1 to M7
+   * - ``finish``
+     - fill, the router's DRC check, the final database, netlist and parasitics
+   * - ``gds``
+     - the GDS merged from the kit's cell layouts
+
+Every stage stops on a query in the constraints that finds nothing, on an
+endpoint without a constraint, on an SRAM that is not fixed inside the core or
+overlaps another, and on a supply pin without its net.
+
+Outline
+~~~~~~~
+
+We take *A* as the synthesized cell area plus the SRAMs, read from the
+netlist before any tap or buffer is added. The core is *A* / 0.48, 5:1, with its
+height rounded to the 0.27 um row and its width to the 0.054 um site. The die
+adds four rows (1.08 um) on every side for the edge pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized cells and SRAMs, *A*
+     - 10,232 um2 (6,486 um2 of cells)
+   * - core
+     - 326.70 x 65.34 um (47.9%)
+   * - die
+     - 328.86 x 67.50 um
+
+SRAM row
+~~~~~~~~
+
+Each lookup port's two SRAMs form a pair. The west SRAM of a pair is mirrored
+(MY), so both pin edges face a 12 um channel for the port's R-stage mux.
+Ports 0 to 3 (slot 0) run from the west end and ports 7 to 4 (slot 1) from the
+middle, which mirrors the two halves. The pairs are spread evenly between a
+4 um gap at each end and a 30 um gap at the middle. Rows keep 2 um from every
+SRAM, which is also the halo of the SRAM grid. The row sits at mid-height on a
+row boundary.
+
+Pins
+~~~~
+
+Decode and dispatch pins share one pitch along the long edges, set by the
+dispatch half (192 places, about 0.85 um). Payload bit *k* of a decode slot and
+bit *k* + 40 of its dispatch slot stand at the same x. The register-number and
+kind fields (decode bits 30:0 of each slot) and ``dec_valid`` take the 32 places
+nearest the middle of the north edge, ``dec_ready`` the place beside them. The
+short edges spread their pins evenly over the core height, with ``clk`` at
+mid-height on the west edge. Long-edge pins are on M5 and short-edge pins on M4.
+
+Grid straps
+~~~~~~~~~~~
+
+The core grid has M1 and M2 rails at the cell pitch, M5 straps every 5.4 um and
+M6 straps every 5.4 um, with the block's supply pins on M6. Each SRAM gets four
+M5 straps per net across its eighteen M4 supply bars, so about 9 mA per SRAM
+passes through 72 vias per net, about 0.13 mA each, into the M6 straps above.
+
+Scan
+~~~~
+
+Scan flip-flops go in after the floorplan and are stitched after global
+placement, by location. Chains 0 to 7 hold the ``clk`` registers in eight
+horizontal bands from south to north, each running east along the lower half of
+its band and back west along the upper half, so it starts and ends near its pins
+on the west edge. Chain 8 holds the ``pclk`` registers. SDFH has only QN, so the
+shifted data inverts at every stage. Registers whose data comes from the other
+clock or from a reset port stay plain flip-flops: the first stages of the
+synchronizers and the registers that take held data. So no chain starts, passes
+or ends on a synchronizer's first stage. ``scan_en`` gets its buffer tree at the
+electrical repair, for which the SDC's case analysis on it is lifted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+   * - 0 to 7
+     - ``clk``
+     - about 950 each
+   * - 8
+     - ``pclk``
+     - 28
+   * - none
+     - both
+     - 70 crossing receivers kept plain
+
+Constraints
+~~~~~~~~~~~
+
+There is one SDC per mode. Port budgets count from the mean clock arrival at
+the registers. In functional mode the scan ports keep the decode budget, so
+that they stay timed while ``scan_en`` is held low. The resets are launched from
+their own clock and bounded to one core period, with hold dropped, and so are
+the crossings in each direction.
+
 Power grid
 ----------
 
@@ -318,8 +447,24 @@ Clock tree
 The clock enters at the west edge and is carried without loads to the middle
 of the strip, where one balanced tree reaches every register. A trunk fed from
 one end would put the port registers at the two ends 70 to 90 ps either side of
-the mean arrival, against the window of 53 ps. The SRAM clock pins join the
-register tree after it is built. SLVT cells stay at or below 32% of cells.
+the mean arrival, against the window of 53 ps.
+
+- ``clk`` runs from mid-height of the west edge to the middle gap through four
+  BUFx12f buffers that drive nothing else. The register tree is built from the
+  last one.
+- The trees behind the five clock gates are built first, so that the core tree
+  balances their delay. The tree's skew is bounded at 30 ps.
+- The SRAM clock pins are disconnected before the tree is built, and each SRAM
+  then gets its own BUFx4 leaf in its channel.
+- ``pclk`` has its own small tree at the west end.
+- The SDC is read again after the tree, so that the port budgets count from the
+  mean register arrival, and timing is repaired at both corners.
+
+On the routed revision-A database (run r05) the insertion delay is 350 to 381
+ps at SS and 194 to 226 ps at FF, the register skew 31 and 32 ps, and the worst
+port register lies 16 ps (SS) and 17 ps (FF) from the mean, against the window
+of 53 ps. The SRAMs are clocked about 90 ps after the registers at SS, which
+timing absorbs. SLVT cells stay at or below 32% of cells.
 
 Revision B
 ----------
