@@ -476,3 +476,13 @@ payload already carries to the D stage. It is a patch in eco/ and a script on
 the routed revision-A database, proved equivalent to the patched RTL and signed
 off with its own configuration. Outline, pins, macros, grid and clock tree stay
 frozen, and at most 2% of instances change.
+
+RTL freeze
+----------
+
+The RTL of revision A is frozen at commit fe13a0d, the last change to ``rtl/`` (the ECO point of
+the allocation term). At that commit the bench passes all twelve runs, coverage is 100% of lines
+and branches, the mutant bars are met, and the routed design built from it passes sign-off (run
+r05, and r06 with the ECO buffers kept). From here on, every change to ``rtl/`` gives its reason
+from a report, a review finding or a failing test, and revision B changes the RTL only through
+the patch in ``eco/``.
