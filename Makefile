@@ -38,7 +38,7 @@ KIT_ENV := --env SLOW_LIBS MACRO_LIB TECH_LEF CELL_LEFS MACRO_LEF DONT_USE THREA
 LAYOUT_ENV := $(KIT_ENV) FAST_LIBS LAYOUT_HOOKS
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts route finish gds equivalence early check check-fail picture pictures
+.PHONY: all synth floorplan place cts route finish gds views equivalence early check check-fail picture pictures
 .PHONY: clock-window clock-window-fail check-routed check-routed-fail sram-feed sram-feed-fail signoff ci-flow ci clean
 
 all: gds
@@ -208,6 +208,22 @@ signoff: gds
 	$(MAKE) check-routed || status=1; \
 	$(MAKE) sram-feed || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, abstract, a timing view per corner, netlist, parasitics and the SDC of each mode.
+VIEWS_DIR := $(BUILD)/views
+
+views: gds
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final.gds $(BUILD)/final.spef $(VIEWS_DIR)/
+	grep -v set_driving_cell $(SDC_FUNC) > $(VIEWS_DIR)/timing_model.sdc
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/timing_model.sdc \
+	    STAGE_INPUT=$(BUILD)/final.odb STAGE_SPEF=$(BUILD)/final.spef \
+	    $(PNR_RUN) -log $(VIEWS_DIR)/$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	@ls $(VIEWS_DIR)
 
 # CI
 ci-flow:
