@@ -39,3 +39,43 @@ figure.
      - -
      - 21,171
      - r02_trial_placement.rst
+   * - r03
+     - fe13a0d
+     - sign-off, FAIL on 10 checks
+     - +17.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 21,347
+     - r03_first_signoff.rst
+   * - r04
+     - fe13a0d
+     - sign-off, FAIL on 4 checks
+     - +52.5
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 21,347
+     - r03_first_signoff.rst
+   * - r05
+     - ff023db
+     - sign-off, PASS
+     - +51.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 21,347
+     - r03_first_signoff.rst
+   * - r06
+     - 91587e3
+     - sign-off, PASS, ECO point kept
+     - +42.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 21,347
+     - r06_signoff_eco_point.rst
