@@ -64,9 +64,68 @@ The targets are in ``mk/eco.mk``:
        RTL, each of which must fail
    * - ``eco-synth``
      - the flow's synthesis on the patched copy, into ``build/eco/synth.v``
+   * - ``eco``
+     - the base (``finish``), ``eco-synth``, then the layout ECO on ``build/rat/final.odb`` and
+       the GDS merge, into ``build/eco/final.{odb,def,v,spef,gds}``
+   * - ``eco-equivalence``
+     - the ECO netlist against the patched RTL, with the revision-B synthesis as hints
 
 ``signoff/rat_eco.toml`` points at ``build/eco/design.json``, so ``make eco-patch`` must run
-before sign-off.
+before sign-off. A copy of the routed base elsewhere can stand in for ``build/rat`` with
+``ECO_BASE=DIR ECO_BASE_STAGE=``.
+
+Layout
+------
+
+The patch is not computed by any tool. ``scripts/eco_patch.py`` walks the revision-B netlist back
+from the input pins of the two ECO buffers to register outputs and writes the gates it meets as
+a table. Register names are the same in both netlists, and both use flops with QN only, so each
+copied gate is tied to the matching register's QN net. The cone holds 37 gates fed from 17
+registers (``live_q``, ``core_limit``, ``core_chicken[1]``, the kind fields of both slots and the
+slot valid bits). No flop is added.
+
+``flow/eco.tcl`` then works on the routed revision A:
+
+- The gates are created, connected, and each buffer's ``A`` pin is moved to the cone's output.
+  The old nets keep their other loads.
+- Each gate gets a target at the mean of the pins it connects. Timing repair then sizes and
+  rebuilds the new gates only, since every base cell and net is dont_touch while it runs.
+- Each new cell takes the nearest run of abutting fillers that is wide enough, and only the
+  fillers under it are removed. Every base cell stays where it is.
+- Copied as synthesized, the cone left the allocation paths at -118 ps after routing, and
+  repair of the new gates alone brought them to -61 ps. Base cells on the failing paths
+  therefore change threshold voltage, which keeps footprint and place. Flops and cells on clock
+  nets are excluded, so the tree stays as built.
+- Routing is incremental: the wires of nets whose pins changed are removed, and the router
+  routes them again. The leftover gaps are filled under the prefix ``ECO_FILLER_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup WNS at SS (flow extraction)
+     - +39.8 ps
+     - +21.5 ps
+   * - allocation paths, setup at SS
+     - +130.2 ps
+     - +27.6 ps
+   * - hold WNS at FF
+     - +10.1 ps
+     - +10.1 ps
+   * - cells added, resized, moved (sign-off)
+     - 
+     - 41, 59, 0
+   * - nets rerouted (sign-off)
+     - 
+     - 134
+   * - router DRC markers, antennas
+     - 0, 0
+     - 0, 0
+
+The stage takes under a minute. The equivalence checker proves the ECO netlist equal to the
+patched RTL, and fails on the revision-A routed netlist against the same RTL.
 
 Results
 -------

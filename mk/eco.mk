@@ -2,7 +2,7 @@
 # The patches in eco/ apply to copies under build/eco/, so the revision-A sources stay as they are.
 ECO_DIR := build/eco
 ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/doc.patch
-ECO_THREADS := 4
+ECO_THREADS := 6
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
 ECO_BENCH = $(ECO_DIR)/tb/rat_model.sv $(ECO_DIR)/tb/rat_traffic.sv $(ECO_DIR)/tb/rat_tb.sv
 BASE_BENCH := tb/rat_model.sv tb/rat_traffic.sv tb/rat_tb.sv
@@ -12,7 +12,7 @@ CLOCK_PLUSARG := +period_ns=1.066667
 VERILATOR_FLAGS := --binary --timing -j $(ECO_THREADS) --top-module rat_tb -Wno-fatal -Wno-lint -Wno-style \
     -Wno-TIMESCALEMOD
 
-.PHONY: eco-patch eco-bench eco-bench-4state eco-bench-fail eco-synth
+.PHONY: eco-patch eco-bench eco-bench-4state eco-bench-fail eco-synth eco eco-layout eco-gds eco-equivalence
 
 # PATCHED COPY
 # The design description of revision B names the patched copies, relative to the repository.
@@ -88,3 +88,49 @@ eco-bench-fail: eco-patch
 # The flow's own synthesis target, on the patched copy and in its own build folder.
 eco-synth: eco-patch
 	$(MAKE) synth BUILD=$(ECO_DIR) THREADS=$(ECO_THREADS) RTL_FILES="$(ECO_RTL)"
+
+# LAYOUT ECO
+# The functional patch is the new synthesis's cone into the two ECO buffers' inputs, copied onto the
+# routed revision-A database. ECO_BASE_STAGE builds that base; a copy elsewhere can be named with
+# ECO_BASE and an empty ECO_BASE_STAGE.
+ECO_BASE ?= $(BUILD)
+ECO_BASE_STAGE ?= finish
+ECO_LOADS := u_epoch_ctrl.g_opens[0].u_eco_buffer/A u_epoch_ctrl.g_opens[1].u_eco_buffer/A
+ECO_PATCH := $(ECO_DIR)/patch.txt
+
+eco: $(ECO_BASE_STAGE) eco-synth
+	$(MAKE) eco-layout eco-gds THREADS=$(ECO_THREADS)
+
+eco-layout:
+	@$(STAGE) eco_patch --stamp $(ECO_DIR)/eco_patch.stamp \
+	    --inputs $(ECO_DIR)/synth.v scripts/eco_patch.py --env CELL_LEFS MACRO_LEF \
+	    --outputs $(ECO_PATCH) \
+	    -- 'python3 scripts/eco_patch.py $(ECO_DIR)/synth.v $(ECO_PATCH) --lef $(CELL_LEFS) $(MACRO_LEF) \
+	        --load $(foreach load,$(ECO_LOADS),"$(load)") > $(ECO_DIR)/eco_patch.log 2>&1'
+	@head -1 $(ECO_DIR)/eco_patch.log
+	@$(STAGE) eco --stamp $(ECO_DIR)/eco.stamp \
+	    --inputs $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_PATCH) flow/eco.tcl $(FLOW_COMMON) \
+	        $(wildcard $(LAYOUT_HOOKS)/eco.tcl) $(LAYOUT_ENV) \
+	    --outputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef \
+	    -- 'STAGE_INPUT=$(ECO_BASE)/final.odb ECO_BASE_SPEF=$(ECO_BASE)/final.spef ECO_PATCH=$(ECO_PATCH) \
+	        ECO_OUT=$(ECO_DIR) $(PNR_RUN) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null'
+	@$(PNR_SUMMARY) $(ECO_DIR)/eco.log
+
+eco-gds:
+	@$(STAGE) eco_gds --stamp $(ECO_DIR)/gds.stamp \
+	    --inputs $(ECO_DIR)/final.def scripts/merge_gds.py $(KIT_ENV) \
+	    --outputs $(ECO_DIR)/final.gds \
+	    -- 'python3 scripts/merge_gds.py $(ECO_DIR)/final.def $(ECO_DIR)/final.gds --top $(DESIGN) \
+	        --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) \
+	        --gds $(CELL_GDS) --allow-empty fakeregfile_64x64 > $(ECO_DIR)/gds.log 2>&1'
+	@tail -1 $(ECO_DIR)/gds.log
+
+# EQUIVALENCE
+# The ECO netlist against the patched RTL, with the revision-B synthesis stages as hints.
+eco-equivalence:
+	@$(STAGE) eco_equivalence --stamp $(ECO_DIR)/equivalence.stamp \
+	    --inputs $(ECO_DIR)/final.v $(ECO_RTL) $(EQUIVALENCE_SCRIPT) $(KIT_ENV) \
+	    --outputs $(ECO_DIR)/equivalence/report.json \
+	    -- 'RTL_FILES="$(ECO_RTL)" THREADS=$(ECO_THREADS) $(EQUIVALENCE_RUN) $(ECO_DIR)/final.v $(ECO_DIR)/stages \
+	        $(ECO_DIR)/equivalence > $(ECO_DIR)/equivalence.log 2>&1'
+	@tail -3 $(ECO_DIR)/equivalence.log
