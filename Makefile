@@ -207,6 +207,7 @@ signoff: gds
 	$(MAKE) clock-window || status=1; \
 	$(MAKE) check-routed || status=1; \
 	$(MAKE) sram-feed || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

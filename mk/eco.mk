@@ -12,7 +12,7 @@ CLOCK_PLUSARG := +period_ns=1.066667
 VERILATOR_FLAGS := --binary --timing -j $(ECO_THREADS) --top-module rat_tb -Wno-fatal -Wno-lint -Wno-style \
     -Wno-TIMESCALEMOD
 
-.PHONY: eco-patch eco-bench eco-bench-4state eco-bench-fail eco-synth eco eco-layout eco-gds eco-equivalence
+.PHONY: eco-patch eco-bench eco-bench-4state eco-bench-fail eco-synth eco-signoff eco eco-layout eco-gds eco-equivalence
 
 # PATCHED COPY
 # The design description of revision B names the patched copies, relative to the repository.
@@ -134,3 +134,16 @@ eco-equivalence:
 	    -- 'RTL_FILES="$(ECO_RTL)" THREADS=$(ECO_THREADS) $(EQUIVALENCE_RUN) $(ECO_DIR)/final.v $(ECO_DIR)/stages \
 	        $(ECO_DIR)/equivalence > $(ECO_DIR)/equivalence.log 2>&1'
 	@tail -3 $(ECO_DIR)/equivalence.log
+
+# SIGN-OFF OF REVISION B
+# The same limits, the frozen base and the project's checks on the ECO netlist.
+ECO_SIGNOFF_OUT := build/signoff/rat_eco
+
+eco-signoff: eco
+	@status=0; \
+	signoff run signoff/rat_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) reset-xcheck XCHECK_NETLIST=$(ECO_DIR)/final.v RTL_FILES="$(ECO_RTL)" CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) vt-share VT_DESIGN=$(ECO_DIR)/final.def || status=1; \
+	exit $$status
