@@ -79,3 +79,13 @@ figure.
      - 0
      - 21,347
      - r06_signoff_eco_point.rst
+   * - r07
+     - 63c4579
+     - revision B ECO, sign-off
+     - +29.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 21,347
+     - r07_revision_b.rst
