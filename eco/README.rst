@@ -38,9 +38,10 @@ that cannot open an epoch is renamed like any other operation. The interface tex
 rule with examples.
 
 In ``rat_epoch_ctrl`` the rule adds the decode of kinds 2 and 3, two compares of ``live_q``
-with the limit (two and three epochs free) and one AND-OR level in front of ``opens``. No
-register is added. The room check and ``serialize_ok`` now use the branch count instead of
-the number of openings.
+with the limit (two and three epochs free) and one AND-OR level in front of the two ECO
+buffers that drive ``opens``. No register is added. Revision A already counts only
+conditional branches in the room check and ``serialize_ok``, so the loads of ``opens`` and
+everything else stay as they are.
 
 Running it
 ----------

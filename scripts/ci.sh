@@ -33,6 +33,8 @@ step reset-xcheck make reset-xcheck
 step reset-xcheck-fail make reset-xcheck-fail
 step scan-shift make scan-shift
 step scan-shift-fail make scan-shift-fail
+step eco-bench make eco-bench
+step eco-bench-fail make eco-bench-fail
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
