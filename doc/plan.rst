@@ -477,6 +477,19 @@ the routed revision-A database, proved equivalent to the patched RTL and signed
 off with its own configuration. Outline, pins, macros, grid and clock tree stay
 frozen, and at most 2% of instances change.
 
+A valid indirect jump or return opens an epoch when ``serialize`` is 0 and the
+limit less ``live`` less the epochs opened by older operations of its group is
+at least two. It never holds its group back, and the rename condition still
+counts only conditional branches.
+
+Revision A prepares the change. Each of the two opener signals passes an
+instantiated buffer that every repair leaves alone, and the room check already
+counts conditional branches apart from the openers. The ECO stage takes the new
+cone in front of those buffers from the synthesis of the patched RTL (37 gates
+from 17 register outputs), places it in fill gaps beside the buffers with every
+existing cell held, and moves the buffers' inputs to it. Run r07 gives the
+figures.
+
 RTL freeze
 ----------
 
