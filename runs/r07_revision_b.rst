@@ -20,8 +20,12 @@ rest. No flip-flop was added and no existing cell moved.
 
 .. image:: r07_revision_b.png
 
-A whole ``signoff run signoff/rat_eco.toml`` passed every check but ``record``, which needs
-the first run with ``--record``; that run is recorded in ``runs/signoff.csv``.
+``signoff run signoff/rat_eco.toml --record`` gave::
+
+    SIGNOFF PASS rat_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+An earlier whole run on the same database had passed every check but ``record``, which needs
+one run with ``--record``. The figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1

@@ -15,3 +15,20 @@ rat,setup_slack_ns,0.042907
 rat,synth_cells,47603
 rat,timed_endpoints,36002
 rat,wire_length_um,570892
+rat_eco,bench_ops_per_cycle,2
+rat_eco,bench_workload_end_ns,2423
+rat_eco,bench_workload_start_ns,291
+rat_eco,cell_area_um2,7923.28
+rat_eco,core_area_um2,21346.6
+rat_eco,die_area_um2,22198
+rat_eco,eco_changed_cells,100
+rat_eco,excepted_endpoints,280
+rat_eco,exceptions,14
+rat_eco,hold_slack_ns,0.009053
+rat_eco,max_delays_ns,3.2
+rat_eco,period_ns,1.06667
+rat_eco,power_mw,124.066
+rat_eco,setup_slack_ns,0.029487
+rat_eco,synth_cells,48628
+rat_eco,timed_endpoints,36002
+rat_eco,wire_length_um,571365
