@@ -81,7 +81,7 @@ figure.
      - r06_signoff_eco_point.rst
    * - r07
      - 63c4579
-     - revision B ECO, sign-off
+     - revision B ECO, sign-off PASS
      - +29.5
      - 0
      - +9.1
