@@ -28,6 +28,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
 # DESIGN
 RTL_FILES ?= rtl/rat_pkg.sv $(filter-out rtl/rat_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/rat_func.sdc
+SDC_SHIFT := constraints/rat_shift.sdc
 
 export BUILD THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIB TECH_LEF CELL_LEFS MACRO_LEF
 export DONT_USE RTL_FILES SDC_FUNC
@@ -207,24 +208,28 @@ signoff: gds
 	$(MAKE) clock-window || status=1; \
 	$(MAKE) check-routed || status=1; \
 	$(MAKE) sram-feed || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
 # GDS, abstract, a timing view per corner, netlist, parasitics and the SDC of each mode.
-VIEWS_DIR := $(BUILD)/views
+# write_views BUILD FOLDER: the views of that folder's routed database, in its views/ folder
+define write_views
+	rm -rf $(1)/views
+	mkdir -p $(1)/views
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(1)/final.gds $(1)/final.spef $(1)/final.odb $(1)/views/
+	grep -v set_driving_cell $(SDC_FUNC) > $(1)/views/timing_model.sdc
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(1)/views VIEWS_SDC=$(1)/views/timing_model.sdc \
+	    STAGE_INPUT=$(1)/final.odb STAGE_SPEF=$(1)/final.spef \
+	    $(PNR_RUN) -log $(1)/views/$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	@ls $(1)/views
+endef
 
 views: gds
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final.gds $(BUILD)/final.spef $(VIEWS_DIR)/
-	grep -v set_driving_cell $(SDC_FUNC) > $(VIEWS_DIR)/timing_model.sdc
-	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/timing_model.sdc \
-	    STAGE_INPUT=$(BUILD)/final.odb STAGE_SPEF=$(BUILD)/final.spef \
-	    $(PNR_RUN) -log $(VIEWS_DIR)/$$corner.log flow/views.tcl > /dev/null || exit 1; \
-	done
-	@ls $(VIEWS_DIR)
+	$(call write_views,$(BUILD))
 
 # CI
 ci-flow:

@@ -12,7 +12,7 @@ CLOCK_PLUSARG := +period_ns=1.066667
 VERILATOR_FLAGS := --binary --timing -j $(ECO_THREADS) --top-module rat_tb -Wno-fatal -Wno-lint -Wno-style \
     -Wno-TIMESCALEMOD
 
-.PHONY: eco-patch eco-bench eco-bench-4state eco-bench-fail eco-synth eco-signoff eco eco-layout eco-gds eco-equivalence
+.PHONY: eco-patch eco-bench eco-bench-4state eco-bench-fail eco-synth eco-signoff eco eco-layout eco-gds eco-equivalence eco-views
 
 # PATCHED COPY
 # The design description of revision B names the patched copies, relative to the repository.
@@ -146,4 +146,9 @@ eco-signoff: eco
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) reset-xcheck XCHECK_NETLIST=$(ECO_DIR)/final.v RTL_FILES="$(ECO_RTL)" CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) vt-share VT_DESIGN=$(ECO_DIR)/final.def || status=1; \
+	$(MAKE) eco-views || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS OF REVISION B
+eco-views: eco-gds
+	$(call write_views,$(ECO_DIR))
