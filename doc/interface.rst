@@ -376,7 +376,9 @@ branch opened. It is applied in cycle *r* + 1 when *e* is open and is not
 ``tail`` in that cycle, that is when 1 <= (*e* - ``tail``) mod 8 <= ``live``
 - 1. It then takes effect at edge *r* + 2: ``head`` becomes *e*, the mappings of
 epoch *e* are cleared, and the free-list heads return to the values saved when
-*e* was opened. A recovery naming any other epoch is ignored, and the
+*e* was opened. Epochs after *e* are closed, so their mappings are never seen
+again, and an epoch starts with no mappings whenever it is opened. A recovery
+naming any other epoch is ignored, and the
 ignored-recovery count in ``STATUS`` goes up by one at edge *r* + 2, saturating
 at 255.
 
@@ -386,6 +388,19 @@ edge *f* + 2 ``head`` becomes ``tail``, every epoch's mappings are cleared, and
 each free-list head is set to its tail minus ``N``, so exactly the tags of
 uncommitted writers return to the free list. A flush presented with a recovery
 in the same cycle wins, and the recovery is neither applied nor counted.
+
+A flush keeps exactly the committed operations, so the core presents it in the
+cycle of the last kept operation's commit or later:
+
+- for an exception or interrupt, the faulting or interrupted operation is
+  never committed, and the flush follows the commit of the operation before it
+- for a mispredicted operation that opened no epoch (a jump, call or return),
+  the operation itself is kept, and its commit is presented before the flush or
+  in the same cycle
+
+A flush presented ahead of a kept operation's commit returns that operation's
+new tag to the free list, and the later commit maps the register to it as
+well, so one tag is then both mapped and free.
 
 An applied recovery or a flush presented in cycle *r* discards every group
 taken on decode in cycle *r* or earlier that has not transferred on dispatch by
@@ -412,8 +427,18 @@ after renaming. A valid source's ``ready`` bit is 1 when its tag's bit is set
 after edge *s* + 2, or a writeback of the tag (with its class) was presented in
 any cycle from *s* + 1 up to the cycle before the operation transfers on dispatch.
 Dispatch must therefore apply every writeback presented in the transfer cycle
-and later itself. Writing back a tag that is not allocated to a dispatched
-operation breaks the protocol.
+and later itself.
+
+A writeback names the tag of a dispatched operation that is not discarded. An
+operation discarded by a recovery or flush presented in cycle *r* may still
+write back in cycle *r* or *r* + 1, and must not write back from cycle *r* + 2
+on, so the core kills it in execution by its ``branch_mask`` (every
+uncommitted operation on a flush) by then. The first group renamed on the
+restored state is renamed in cycle *r* + 2 or later, so its allocation clears
+the bit at edge *r* + 3 or later, on or after the late writeback sets it, and no
+lookup of that group or a later one sees the late writeback. A writeback from
+cycle *r* + 2 on can set the bit of a tag that is allocated again and mark its
+consumers ready too early.
 
 Registers
 ---------
@@ -591,6 +616,12 @@ Requests on one resource
      - the flush applies and the recovery is dropped uncounted
    * - allocation clear and writeback set of one tag on one edge
      - the clear wins
+   * - writeback of a discarded operation in cycle *r* + 1 and reallocation
+       of its tag by the first group renamed after the recovery
+     - the allocation's clear wins, and the new owner's consumers are not ready
+   * - flush and the commit of the mispredicted operation in one cycle
+     - the commit applies first, so its new tag stays mapped and its old tag
+       is freed
    * - writeback during the ready lookup or in the output queue
      - reflected, as given under Writeback
    * - commit push and allocation of one free list in one cycle

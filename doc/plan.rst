@@ -31,7 +31,17 @@ widened to two slots and eight lookup ports.
   epoch that holds the register, or the committed map when none does.
 - A recovery reopens the epoch that the mispredicted branch opened: later
   epochs are dropped, its dirty column is cleared and the free-list heads
-  return to the values saved when it was opened. No map is copied.
+  return to the values saved when it was opened. No map is copied. The
+  search is masked to the open epochs (``tail`` to ``head``), so the dirty
+  bits left in dropped epochs are never seen, and a column is cleared whenever
+  its epoch is opened.
+- A flush returns to the committed state. The core presents it with or after
+  the commit of the last operation it keeps, which for a mispredicted jump is
+  the jump itself.
+- An operation dropped by a recovery or flush may still write back in the
+  cycle of the recovery and the next one, never later. No group is renamed in the cycle after a recovery, so a tag can be
+  allocated again only after such a writeback has landed, and the
+  allocation's clear of its ready bit wins.
 - Commit writes the committed map, pushes the old tag on the free list and
   retires an epoch for every committed operation that opened one.
 
