@@ -77,7 +77,7 @@
  ``tail`` in that cycle, that is when 1 <= (*e* - ``tail``) mod 8 <= ``live``
  - 1. It then takes effect at edge *r* + 2: ``head`` becomes *e*, the mappings of
  epoch *e* are cleared, and the free-list heads return to the values saved when
-@@ -385,7 +406,9 @@
+@@ -387,14 +408,17 @@
  edge *f* + 2 ``head`` becomes ``tail``, every epoch's mappings are cleared, and
  each free-list head is set to its tail minus ``N``, so exactly the tags of
  uncommitted writers return to the free list. A flush presented with a recovery
@@ -86,9 +86,18 @@
 +mispredicted jump or return whose renamed ``epoch_open`` bit is 0 is recovered
 +by a flush.
  
- An applied recovery or a flush presented in cycle *r* discards every group
- taken on decode in cycle *r* or earlier that has not transferred on dispatch by
-@@ -437,7 +460,7 @@
+ A flush keeps exactly the committed operations, so the core presents it in the
+ cycle of the last kept operation's commit or later:
+ 
+ - for an exception or interrupt, the faulting or interrupted operation is
+   never committed, and the flush follows the commit of the operation before it
+-- for a mispredicted operation that opened no epoch (a jump, call or return),
++- for a mispredicted operation that opened no epoch (a jump, call or return
++  whose ``epoch_open`` bit is 0),
+   the operation itself is kept, and its commit is presented before the flush or
+   in the same cycle
+ 
+@@ -462,7 +486,7 @@
       - 0
       - bit 0 ``throttle``: rename at most one group every two cycles; bit 1
         ``serialize``: a group holding a conditional branch waits until only
@@ -97,3 +106,4 @@
     * - 0x004
       - ``LIMIT``
       - RW
+Only in b/doc: interface.rst.orig
