@@ -246,3 +246,4 @@ ci:
 
 include mk/checks.mk
 include mk/eco.mk
+include mk/bench.mk

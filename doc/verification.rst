@@ -4,9 +4,11 @@ Emerita-RAT verification
 The unit is verified by one self-checking testbench, ``rat_tb``, that drives the
 design and a reference model with the same inputs and compares every output that
 the interface specification defines, in every cycle. The model is written from
-the Emerita-RAT interface note alone, never from the RTL. The bench runs in
-Verilator and in the four-state simulator with the same results, cycle for
-cycle.
+the Emerita-RAT interface note alone, never from the RTL. Beside it, a
+scoreboard keeps the bench's own view of the design at its ports, without the
+model, so that a misreading shared by the model and the design still fails. The
+bench runs in Verilator and in the four-state simulator with the same results,
+cycle for cycle.
 
 Bench structure
 ---------------
@@ -21,9 +23,9 @@ Bench structure
      - package ``rat_model_pkg``: the port bundles and the reference model
        class ``rat_model``
    * - ``tb/rat_traffic.sv``
-     - package ``rat_traffic_pkg``: a seeded random source and the traffic
+     - package ``rat_traffic_pkg``: a seeded random source, the traffic
        class ``rat_traffic``, which acts as decode, dispatch, commit, writeback
-       and the recovery source
+       and the recovery source, and the scoreboard class ``rat_scoreboard``
    * - ``tb/rat_tb.sv``
      - the top: clocks, the design as ``dut``, the APB master, the comparison,
        the runs and the final check
@@ -52,7 +54,10 @@ sequential cell models (for the clock gate) and then ``tb/rat_model.sv``,
 ``tb/rat_traffic.sv`` and ``tb/rat_tb.sv``, in that order, with ``rat_tb`` as
 the top. ``+test=NAME`` selects a run, ``+seed=N`` its traffic seed (default 1),
 and ``+trace=CYCLE`` prints the model state in every cycle from ``CYCLE`` on.
-The twelve runs below take about 4 s together in Verilator.
+Two more plusargs serve only the bench's own failure target (see Checks seen to
+fail) and never stand in ``design.json``: ``+compare=off`` turns the
+comparison with the model off, and ``+break=NAME`` breaks the protocol in one
+directed case. The twelve runs below take about 4.5 s together in Verilator.
 
 Reference model
 ---------------
@@ -113,6 +118,86 @@ fails. A mismatch prints the cycle, the port, both values and, for ``dsp_op``,
 every field of both operations, then ``BENCH FAIL``, and ends the run with
 ``$error``.
 
+Scoreboard
+----------
+
+The scoreboard sees only what crosses the ports: the inputs that the bench
+drives, the outputs of the design (sampled at the falling edge) and the APB
+writes as they complete. It follows the reset synchronizer of the interface
+note, so it ignores the inputs of a cycle that ends at a resetting edge and
+starts again from the identity map after a core reset. In every other cycle it
+takes, in this order, the decode transfer, the dispatch transfer, the commits,
+a recovery or flush, and the writebacks.
+
+Its view is built from the design's dispatched operations and the commits as
+the bench presents them:
+
+- the dispatched, uncommitted writers of each register, in order
+- the committed map, written from ``cmt_reg`` and ``cmt_new_tag``
+- for each tag, the register that holds it in the committed map or the
+  uncommitted operation that allocated it, and whether that owner has written
+  back (a commit counts as a writeback)
+- the control values as written, with the time of each write and of each APB
+  reset
+
+A flush drops every uncommitted operation from the view. A recovery drops the
+operations younger than the one that opened the named epoch, when that opener
+was dispatched and its commit was not presented in an earlier cycle. The
+interface note applies such a recovery, and no other recovery drops anything
+that the scoreboard has seen.
+
+A dispatched group is matched to the decode transfer that took it by its payload,
+which the traffic draws at random. The decode fields give the source registers,
+which the renamed operation does not carry, and the time of the transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - check
+     - rule, at each dispatch transfer unless given otherwise
+   * - dispatched group
+     - the group was taken on decode after the cycle of the last flush or
+       applied recovery
+   * - source tag
+     - each valid source's tag and the ``dst_old_tag`` of a valid destination
+       equal the new tag of the newest older writer of that register in the
+       view (slot 0 of the same group included for slot 1), or else its
+       committed tag
+   * - tag ownership
+     - a ``dst_new_tag`` is below ``PHYS_REGS``, not in the committed map and
+       not the new tag of an uncommitted operation in the view. At a commit, the
+       new tag is not held by another register or operation, and
+       ``cmt_old_tag`` is the register's committed tag. With the ``FREE`` read
+       of ``N`` after each drain, this shows that free tags are conserved.
+   * - ready truth
+     - a valid source with ``ready`` = 1 names a tag whose owner has written
+       back or committed. A writeback of a tag without a live owner comes from
+       a dropped operation and sets nothing.
+   * - controls
+     - an operation with ``epoch_open`` has popcount(``branch_mask``) + 2 no
+       greater than the limit, and with ``serialize`` set its ``branch_mask``
+       holds no epoch opened by an older group (the epoch opened by slot 0 of
+       its own group may be in it)
+
+A written control value steers renaming at most one handshake after the write:
+six APB cycles and four core cycles, about 64 ns. The controls check takes
+every value that may have been in effect between the group's decode transfer
+and three cycles before its dispatch, with a bound of 100 ns, and applies the
+largest limit and ``serialize`` only when every such value had it set. After a
+core reset the first handshake can carry values from before the reset, so for a
+group taken within 100 ns of the end of a core reset the window starts 100 ns
+before the reset began. An APB reset counts as a write of the defaults from its
+start until 40 ns after its end. Outside these windows exactly one value is
+possible, and the check is exact. The end of each run prints how many epoch
+openers met a single value.
+
+A failure prints the cycle, the check, the slot, the register, both tags and
+the owner that the scoreboard expected, then ``BENCH FAIL``. The end of each run
+prints counts of lookups (and of those made past a dropped writer of the same
+register, where a stale mapping could be found), new tags, ready sources and
+epoch openers checked, and of tags allocated again after a late writeback.
+
 Traffic rules
 -------------
 
@@ -120,20 +205,29 @@ The traffic keeps its own view of dispatched operations in order, like a
 reorder buffer, and only ever presents legal inputs:
 
 - writeback only of tags of dispatched, not discarded operations, from the
-  cycle after the transfer, each once
+  cycle after the transfer, each once. An operation with a destination that a
+  recovery or flush in cycle *r* discards, and that has not written back, writes
+  back in cycle *r* (35%) or in cycle *r* + 1 (half of the rest), or never. One
+  that transferred in cycle *r* can only write back in cycle *r* + 1.
 - commit in order, slot 0 first (a single commit sometimes in slot 1), after the
   writeback, with ``cmt_dst_valid``, tags and ``cmt_epoch_open`` taken from the
   renamed operation and random values in fields that the slot does not use
 - recovery only to the epoch opened by a dispatched branch whose commit has not
   been presented in an earlier cycle, after which every younger operation
   leaves the view, including those transferring in the same cycle
-- flush at any time, after which every operation not committed by that cycle
-  leaves the view
+- flush at any time, as for an exception at the oldest uncommitted operation,
+  after which every operation not committed by that cycle leaves the view
 - inputs of cycles that end at a resetting edge carry random valid bits
 
 Defined illegal inputs are injected as well: recoveries to an epoch outside the
 live range (always ignored and counted), a recovery in the same cycle as a
 flush, and a second recovery in the next cycle. Idle ports carry random data.
+
+For the directed sequences the traffic also offers scripted decode groups, in
+order and without withdrawal (optionally from the cycle after a requested
+recovery or flush), recovers to a named epoch, holds commits or lets a given
+number through from a given slot, and can force the cycle of the late
+writebacks.
 
 Runs
 ----
@@ -165,12 +259,13 @@ work is outstanding, or after 30,000 cycles.
        the traffic
      -
    * - ``+test=recovery``
-     - a random phase heavy in recoveries and flushes while dispatch holds back,
+     - first the stale-mapping and jump-flush sequences below, then a random
+       phase heavy in recoveries and flushes while dispatch holds back,
        300 cycles of out-of-range recoveries that saturate the ignored count,
        then a sweep of 0 to 9 held cycles with a recovery, a flush, a recovery
        then a flush, two recoveries and a recovery then an out-of-range one, so
        discarded groups stand in every stage and in the output queue
-     - DR4, DR6
+     - DR4, DR6, DR13, DR14
    * - ``+test=exhaust``
      - long commit latency so both free lists and all epochs run out, then one
        class alone, then recoveries and flushes while the lists are empty
@@ -181,13 +276,14 @@ work is outstanding, or after 30,000 cycles.
        where it stands higher, and ``CTRL`` values 0 to 3
      - DR5
    * - ``+test=core_reset``
-     - control values programmed, core reset alone in mid-traffic, writes during
+     - first the reset-under-controls sequence below, then control values
+       programmed, core reset alone in mid-traffic, writes during
        the reset, an out-of-range recovery and a decode group in the first cycle
        after it, 28 debug reads with the reset starting 0 to 54 cycles after the
        read, and 8 reads started during a reset. Eight of the 28 reads have the
        reset between the core's take and the APB copy, four ending with the
        error and four with the value
-     - DR7, DR8
+     - DR7, DR8, DR16
    * - ``+test=apb_reset``
      - APB reset alone in mid-traffic at 12 offsets into a run of accesses, with
        the next access set up in the first cycle after the reset, and ``CTRL`` and
@@ -207,15 +303,112 @@ work is outstanding, or after 30,000 cycles.
        both slots and in slot 1 alone
      - DR1
    * - ``+test=wakeup``
-     - three registers, writeback one to eight cycles after dispatch, decode gaps
-       and dispatch held back, so producers write back in every cycle from the
-       consumer's S stage to its transfer
-     - DR2
+     - first the late-writeback sequence below, then three registers, writeback
+       one to eight cycles after dispatch, decode gaps and dispatch held back,
+       so producers write back in every cycle from the consumer's S stage to its
+       transfer
+     - DR2, DR15
 
 The end of each run prints a tally of writebacks that met a waiting source, by
 cycles after the consumer was renamed (0 is its S stage, 7 stands for seven or
-more), and the number of debug reads with a core reset between the core's take
-and the APB copy, by outcome.
+more), the number of debug reads with a core reset between the core's take
+and the APB copy, by outcome, the late writebacks of dropped operations in
+cycles *r* and *r* + 1, and the scoreboard's counts.
+
+Directed sequences
+------------------
+
+Each sequence starts with decode stopped and every operation committed, and
+checks that its case came about (the stale tag is allocated again, the late
+writeback lands in the intended cycle, and so on) as well as the tags it
+expects. The scoreboard and the model check every operation as usual. Each
+prints one line with the tags and cycles it saw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - sequence
+     - run
+     - what it does
+   * - stale mapping
+     - ``recovery``
+     - From reset, three conditional branches open epochs 1, 2 and 3, and an
+       operation in epoch 3 maps x5 to a new tag. A recovery to epoch 1 follows.
+       The first group after it gives x6 the stale tag again and reads x5 in
+       both slots, and the next reads x5 as a source and old destination. All
+       must return x5's committed tag (5 the first time). The same follows with
+       the recovery 0, 1 and 6 epochs before the writer's epoch, with ``tail``
+       at 5, 6 and 7 so that epoch numbers wrap, and with the writer, the reader
+       or both in slot 1: eight cases in all.
+   * - jump flush
+     - ``recovery``
+     - An older writer of x2 and a mispredicted indirect jump or return that
+       writes x1 are dispatched, with a younger group behind them. The jump
+       commits alone in slot 0, alone in slot 1 or in slot 1 beside the older
+       operation, and the flush comes in the same cycle or one, two or three
+       cycles later. The first groups after the flush read x1, which must keep
+       the jump's new tag, and take integer tags, none of which may be it. The
+       first three cases run under ``serialize``, so that in revision B too the
+       jump opens no epoch.
+   * - late writeback
+     - ``wakeup``
+     - A writer of x3 behind a conditional branch is dispatched and dropped by
+       a recovery to the branch's epoch (or by a flush, with no branch), and
+       writes back in cycle *r* + 1 (or *r*). The first group after it, renamed
+       in cycle *r* + 2, gives x4 the dropped tag in slot 0 and reads x4 in
+       slot 1, and the next two groups read x4 as well. All must see the tag
+       not ready until x4's new owner writes back ten cycles after its
+       dispatch, and a group after that sees it ready. Four cases.
+   * - reset under controls
+     - ``core_reset``
+     - ``serialize`` and a limit of 3 are written in mid-traffic, with decode
+       valid in every cycle and a conditional branch in every group. A core
+       reset alone of 20 and of 45 cycles follows 200 cycles after the writes,
+       and one of 30 cycles right after them. ``CTRL`` and ``LIMIT`` read back
+       2 and 3 afterwards, and after the first two resets at least one branch
+       must have been checked against these values alone.
+
+Checks seen to fail
+-------------------
+
+``make bench-fail`` (``mk/bench.mk``) shows each scoreboard check failing on a
+bad input, in ``build/bench_fail/``. It builds the bench with the Verilator
+command of the revision-B bench, with four threads, and needs a run to end in
+``BENCH FAIL`` with the check's own message. Any run that passes or fails
+another way fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - bad input
+     - run
+     - check that fails
+   * - a flush one cycle ahead of the jump's commit, the jump kept
+     - ``+test=recovery +break=early_flush``
+     - tag ownership, when the next group takes the jump's tag
+   * - a dropped operation's writeback in cycle *r* + 2
+     - ``+test=wakeup +break=late_writeback``
+     - ready truth, at the slot-1 consumer
+   * - the open-epoch mask removed from the search
+       (``tests/cases/bench_fail/search_without_open_mask.sed`` on
+       ``rat_search.sv``)
+     - ``+test=recovery +compare=off``
+     - source tag, at the first stale-mapping case
+   * - the core up and using the default controls at its own reset
+       (``core_up_in_reset.sed`` on ``rat_apb.sv``)
+     - ``+test=core_reset +compare=off``
+     - controls, at the second group after the first reset under controls
+   * - ``dsp_valid`` not gated by a recovery or flush
+       (``dispatch_after_discard.sed`` on ``rat_output.sv``)
+     - ``+test=recovery +compare=off``
+     - dispatched group
+
+The two protocol breaks run with the comparison on, and the design and the
+model agree on them, so only the scoreboard fails. The changed RTL copies run
+without the comparison, which would fail first: on the same runs the model
+fails on ``dsp_op``, ``dec_ready`` and ``dsp_valid``.
 
 Interpretations
 ---------------
@@ -229,6 +422,10 @@ Where the interface note leaves a case open, the model takes these readings:
   which ``dbg_req`` and the synchronized acknowledge are both 0. Its error
   window starts at its first access cycle.
 - The ignored-recovery count changes at edge *r* + 2, like an applied recovery.
+- After a core reset, renaming can start with control values sent before the
+  reset, when a handshake was in flight as it began. A write made during the
+  reset then arrives with the next handshake. The model follows the handshake
+  as the note gives it, and the controls check accepts both values.
 
 Not checked
 -----------
@@ -238,6 +435,15 @@ Not checked
 - ``dsp_op`` of invalid slots, and ``apb_prdata`` of writes and of cycles with
   ``apb_pready`` low, which the specification leaves free.
 - The workload figure is printed and not judged by the bench.
+- The scoreboard leaves to the model the fields that it does not name: copied
+  fields, tags and ready bits of invalid sources, ``epoch`` and the
+  ``branch_mask`` of operations that open no epoch, the timing of
+  ``dec_ready`` and ``dsp_valid``, and the APB side. A ready source that should
+  be not ready is its only ready check, and a lost wakeup is the model's.
+- The controls check accepts the most permissive value within 100 ns of a
+  write, of an APB reset and of a core reset as described above, which is
+  most of the random and ``apb_reset`` runs. ``throttle`` is checked by the
+  model alone.
 - Clock edges that meet, and reset pulses shorter than three ``pclk`` periods.
 
 Coverage and mutants
@@ -248,8 +454,9 @@ runs both on every landing.
 
 - Coverage: 100% of lines and 100% of branches (sign-off coverage check, run at commit
   13fcf0c). No exclusion is needed.
-- Mutants: the bars of 26 of 30 over all modules and 14 of 20 in control logic are met. One
-  mutant survives every run: mutant 19 inverts the reset value of the slot-1 dirty bit of one
+- Mutants: the bars of 26 of 30 over all modules and 14 of 20 in control logic are met. With
+  the scoreboard, 29 of 30 and 20 of 20 are caught (sign-off mutant check, with coverage still
+  at 536 of 536 lines and 170 of 170 branches). One mutant survives every run: mutant 19 inverts the reset value of the slot-1 dirty bit of one
   register in epoch column 2 (``rtl/rat_dirty_array.sv``, the reset branch). Epoch 2 becomes
   open only through an opening, a recovery or a flush, and each of these clears its column
   first, so no input sequence can observe the reset value of that column. The prover did not

@@ -137,7 +137,7 @@ Results
    * - check
      - result
    * - revision-B bench, revision-B RTL, Verilator
-     - 12 of 12 runs pass, about 3 s of simulation in all
+     - 12 of 12 runs pass, about 4 s of simulation in all
    * - revision-B bench, revision-B RTL, four-state simulator
      - 12 of 12 runs pass
    * - revision-A bench, revision-B RTL

@@ -107,7 +107,7 @@
              map_valid[current[2:0]][r] = 0;
 --- a/tb/rat_traffic.sv
 +++ b/tb/rat_traffic.sv
-@@ -98,6 +98,8 @@
+@@ -115,6 +115,8 @@
      int            recoveries;
      int            flushes;
      int            bad_recoveries;
@@ -116,7 +116,7 @@
      string         error;
  
      function new(rat_model #(PHYS_REGS) model_handle, int seed);
-@@ -144,6 +146,8 @@
+@@ -143,6 +145,8 @@
        recoveries = 0;
        flushes = 0;
        bad_recoveries = 0;
@@ -125,7 +125,7 @@
        error = "";
        reset_view();
      endfunction
-@@ -306,6 +310,8 @@
+@@ -391,6 +395,8 @@
        value.rcv_epoch = epoch;
        discard_after(index, model.cycle);
        recoveries++;
@@ -134,7 +134,7 @@
        return 1;
      endfunction
  
-@@ -411,6 +417,8 @@
+@@ -517,6 +523,8 @@
            value.cmt_valid[slot] = 1;
            value.cmt_dst_valid[slot] = entry.op[39];
            value.cmt_epoch_open[slot] = entry.op[59];
@@ -145,7 +145,7 @@
              value.cmt_reg[5*slot +: 5] = entry.op[37:33];
 --- a/tb/rat_tb.sv
 +++ b/tb/rat_tb.sv
-@@ -743,6 +743,46 @@
+@@ -1091,6 +1091,46 @@
      run_cycles(7000);
    endtask
  
@@ -192,7 +192,7 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "random";
-@@ -765,6 +805,7 @@
+@@ -1117,6 +1157,7 @@
        "bypass":     test_bypass();
        "nodest":     test_nodest();
        "wakeup":     test_wakeup();

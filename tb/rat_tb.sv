@@ -82,14 +82,17 @@ module rat_tb;
   );
 
   // MODEL AND TRAFFIC
-  rat_model #(PHYS_REGS)   model;
-  rat_traffic #(PHYS_REGS) traffic;
-  rat_random               apb_random;
-  rat_random               sequence_random;
+  rat_model #(PHYS_REGS)      model;
+  rat_traffic #(PHYS_REGS)    traffic;
+  rat_scoreboard #(PHYS_REGS) scoreboard;
+  rat_random                  apb_random;
+  rat_random                  sequence_random;
   string test_name;
   int    seed;
   int    max_cycles = 30000;
   int    trace_from = -1;
+  bit    compare = 1;          // +compare=off leaves the design to the scoreboard alone
+  string protocol_break = "";  // +break=NAME breaks the protocol in one directed case
 
   function automatic string describe_op(logic [189:0] op);
     string text = "";
@@ -114,8 +117,16 @@ module rat_tb;
   bit [1:0]  expect_dsp_valid;
   bit [189:0] expect_op [2];
 
+  bit         shown_dec_ready;
+  bit [1:0]   shown_dsp_valid;
+  bit [379:0] shown_dsp_op;
+
   always @(posedge clk) begin
     core_inputs_t next;
+    string message;
+    message = scoreboard.core_edge(core_in, shown_dec_ready, shown_dsp_valid, shown_dsp_op, $realtime, period_ns);
+    if (message != "")
+      fail(message);
     model.core_edge(core_in);
     next = traffic.step(core_reset_left == 0);
     if (core_reset_left > 0)
@@ -141,7 +152,10 @@ module rat_tb;
   end
 
   always @(negedge clk) begin
-    if (judge_core) begin
+    shown_dec_ready = dec_ready === 1'b1;
+    shown_dsp_valid = {dsp_valid[1] === 1'b1, dsp_valid[0] === 1'b1};
+    shown_dsp_op = dsp_op;
+    if (judge_core && compare) begin
       if (dec_ready !== expect_dec_ready)
         fail($sformatf("dec_ready expected %b got %b", expect_dec_ready, dec_ready));
       if (dsp_valid !== expect_dsp_valid)
@@ -185,6 +199,8 @@ module rat_tb;
 
     // the access phase that just ended
     if (apb_phase == PHASE_ACCESS && apb_expected.judged && apb_expected.ready) begin
+      if (apb_current.write)
+        scoreboard.control_write(apb_current.addr, apb_current.data, $realtime);
       apb_result_data[apb_current.ticket] = seen_prdata;
       apb_result_error[apb_current.ticket] = seen_pslverr;
       apb_result_dropped[apb_current.ticket] = 0;
@@ -203,6 +219,7 @@ module rat_tb;
     next.presetn = apb_reset_left == 0;
     if (apb_reset_left > 0)
       apb_reset_left--;
+    scoreboard.apb_reset_input(next.presetn, $realtime);
     if (!model.apb_in_reset()) begin
       if (apb_phase == PHASE_SETUP) begin
         apb_phase = PHASE_ACCESS;
@@ -226,7 +243,7 @@ module rat_tb;
     seen_pready = apb_pready;
     seen_prdata = apb_prdata;
     seen_pslverr = apb_pslverr;
-    if (apb_expected.judged) begin
+    if (apb_expected.judged && compare) begin
       if (apb_pready !== apb_expected.ready)
         fail($sformatf("apb_pready expected %b got %b (psel %b penable %b paddr %h pwrite %b)",
                        apb_expected.ready, apb_pready, apb_in.psel, apb_in.penable, apb_in.paddr, apb_in.pwrite));
@@ -358,8 +375,283 @@ module rat_tb;
     $display("writebacks meeting a waiting source, 0 to 7 cycles after renaming:%s", tally);
     $display("debug reads with a core reset between take and copy: %0d with the error, %0d with the value",
              straddled_errors, straddled_values);
+    $display("late writebacks of dropped operations: %0d in the cycle of the recovery or flush, %0d in the next",
+             traffic.late_writebacks[0], traffic.late_writebacks[1]);
+    $display("scoreboard: %s", scoreboard.tally());
+    if (protocol_break != "")
+      fail($sformatf("the protocol break %s went unnoticed", protocol_break));
     $display("BENCH PASS");
     $finish;
+  endtask
+
+  // DIRECTED SEQUENCES
+  // Registers are numbered 32 x class + register, so x5 is 5. Each sequence starts with the unit
+  // drained and every operation committed.
+  localparam bit [2:0] OTHER = 3'd0;
+  localparam bit [2:0] BRANCH = 3'd1;
+  localparam bit [2:0] JUMP = 3'd2;
+  localparam bit [2:0] RETURN = 3'd3;
+
+  task automatic directed_start();
+    traffic.enabled = 0;
+    traffic.commit_budget = -1;
+    while (!traffic.quiet())
+      @(negedge clk);
+    traffic.default_knobs();
+    traffic.writeback_max = 3;
+    traffic.commit_min = 1;
+    traffic.commit_max = 4;
+  endtask
+
+  task automatic wait_script();
+    while (!traffic.script_done())
+      @(negedge clk);
+  endtask
+
+  task automatic wait_request();
+    while (traffic.request_cycle < 0 || !traffic.script_done())
+      @(negedge clk);
+  endtask
+
+  function automatic bit [189:0] dispatched(bit [149:0] decoded, string scenario);
+    int i = scoreboard.find_recent(decoded);
+    if (i < 0)
+      fail($sformatf("%s: a directed operation was never dispatched", scenario));
+    return scoreboard.recent[i].op;
+  endfunction
+
+  function automatic void expect_tag(string scenario, string field, bit [7:0] got, bit [7:0] expected);
+    if (got != expected)
+      fail($sformatf("%s: %s is %h, expected %h", scenario, field, got, expected));
+  endfunction
+
+  // A recovery leaves the mappings of the closed epochs in the dirty bits. x5 is written in the
+  // newest of the epochs opened after tail, the recovery reopens epoch tail + restored, and the
+  // following lookups of x5 must return its committed tag, also after the stale tag is allocated
+  // again to x6.
+  task automatic stale_mapping(int tail_epoch, int opened, int restored, int writer_slot, int reader_slot);
+    string scenario = $sformatf("stale mapping (tail %0d, %0d epochs opened, recovery to %0d, writer slot %0d, reader slot %0d)",
+                                tail_epoch, opened, (tail_epoch + restored) % 8, writer_slot, reader_slot);
+    bit [149:0] writer;
+    bit [149:0] other;
+    bit [149:0] reader [4];
+    bit [189:0] op;
+    bit [7:0] stale_tag;
+    bit [7:0] committed_tag;
+    directed_start();
+
+    // tail moves on with branches that commit
+    repeat ((tail_epoch - int'(model.tail[2:0]) + 8) % 8)
+      traffic.script.push_back(traffic.directed_group(traffic.directed_op(BRANCH, -1, 5), traffic.directed_op(OTHER, -1, 5)));
+    while (!traffic.quiet())
+      @(negedge clk);
+
+    // epochs tail + 1 to tail + opened, then x5 written in the last
+    traffic.commit_budget = 0;
+    repeat (opened)
+      traffic.script.push_back(traffic.directed_group(traffic.directed_op(BRANCH, -1, 5), traffic.directed_op(OTHER, -1, 6)));
+    writer = traffic.directed_op(OTHER, 5, 5);
+    other = traffic.directed_op(OTHER, -1, 5, 6);
+    traffic.script.push_back(writer_slot == 0 ? traffic.directed_group(writer, other) : traffic.directed_group(other, writer));
+    wait_script();
+    op = dispatched(writer, scenario);
+    stale_tag = op[47:40];
+    committed_tag = traffic.architectural[5];
+
+    // the first integer destination after the recovery takes the stale tag again
+    reader[0] = traffic.directed_op(OTHER, 6, 5);
+    reader[1] = traffic.directed_op(OTHER, 7, 5, 6);
+    if (reader_slot == 0) begin
+      reader[2] = traffic.directed_op(OTHER, 5, 5, 5);
+      reader[3] = traffic.directed_op(OTHER, -1, 6);
+    end else begin
+      reader[2] = traffic.directed_op(OTHER, 8, 6);
+      reader[3] = traffic.directed_op(OTHER, 5, 5);
+    end
+    traffic.script.push_back(traffic.directed_group(reader[0], reader[1]));
+    traffic.script.push_back(traffic.directed_group(reader[2], reader[3]));
+    traffic.script_waits = 1;
+    traffic.request_cycle = -1;
+    traffic.request_epoch = (tail_epoch + restored) % 8;
+    wait_request();
+
+    op = dispatched(reader[0], scenario);
+    expect_tag(scenario, "the tag allocated again", op[47:40], stale_tag);
+    expect_tag(scenario, "slot 0 src1 of x5", op[7:0], committed_tag);
+    op = dispatched(reader[1], scenario);
+    expect_tag(scenario, "slot 1 src1 of x5", op[7:0], committed_tag);
+    op = dispatched(reader[2 + reader_slot], scenario);
+    expect_tag(scenario, $sformatf("slot %0d src1 of x5", reader_slot), op[7:0], committed_tag);
+    expect_tag(scenario, $sformatf("slot %0d dst_old_tag of x5", reader_slot), op[55:48], committed_tag);
+    if (stale_tag == committed_tag)
+      fail($sformatf("%s: x5 was not written in a closed epoch", scenario));
+    $display("%s: x5 returned %h, and its stale tag %h went to x6 (recovery in cycle %0d)", scenario, committed_tag, stale_tag, traffic.request_cycle);
+    traffic.commit_budget = -1;
+  endtask
+
+  // A mispredicted jump that opened no epoch is kept, and the flush comes with its commit or after
+  // it. commit_slot 0 and 1 commit the jump alone in that slot, 2 beside the older operation in
+  // slot 0. An early flush comes one cycle ahead of the jump's commit and breaks the protocol.
+  task automatic jump_flush(int commit_slot, int delay, bit early = 0);
+    string beside = commit_slot == 2 ? " beside an older operation" : "";
+    string scenario = $sformatf("jump flush (jump in commit slot %0d%s, flush %0d cycles after its commit)",
+                                commit_slot == 0 ? 0 : 1, beside, early ? -1 : delay);
+    bit [149:0] older;
+    bit [149:0] jump;
+    bit [149:0] after [4];
+    bit [189:0] op;
+    bit [7:0] jump_tag;
+    directed_start();
+
+    traffic.commit_budget = 0;
+    older = traffic.directed_op(OTHER, 2, 1);
+    jump = traffic.directed_op(commit_slot == 1 ? RETURN : JUMP, 1, 3);
+    traffic.script.push_back(traffic.directed_group(older, jump));
+    traffic.script.push_back(traffic.directed_group(traffic.directed_op(OTHER, 1, 1), traffic.directed_op(OTHER, 4, 1, 2)));
+    wait_script();
+    op = dispatched(jump, scenario);
+    jump_tag = op[47:40];
+    run_cycles(8);
+
+    // the groups after the flush read x1 and take integer tags
+    after[0] = traffic.directed_op(OTHER, 5, early ? 3 : 1);
+    after[1] = traffic.directed_op(OTHER, 6, early ? 5 : 1, 5);
+    after[2] = traffic.directed_op(OTHER, 1, early ? 6 : 1);
+    after[3] = traffic.directed_op(OTHER, 7, 1, 2);
+    traffic.script.push_back(traffic.directed_group(after[0], after[1]));
+    traffic.script.push_back(traffic.directed_group(after[2], after[3]));
+    traffic.script_waits = 1;
+    traffic.request_cycle = -1;
+
+    if (commit_slot != 2) begin
+      traffic.first_commit_slot = 0;
+      traffic.commit_budget = 1;
+      while (traffic.commit_budget != 0)
+        @(negedge clk);
+    end
+    if (early) begin
+      traffic.flush_keep = 1;
+      traffic.request_flush = 1;
+      run_cycles(1);
+    end
+    traffic.first_commit_slot = commit_slot == 2 ? 0 : commit_slot;
+    traffic.commit_budget = commit_slot == 2 ? 2 : 1;
+    if (delay == 0 && !early)
+      traffic.request_flush = 1;
+    while (traffic.commit_budget != 0)
+      @(negedge clk);
+    if (delay > 0) begin
+      run_cycles(delay - 1);
+      traffic.request_flush = 1;
+    end
+    wait_request();
+    traffic.flush_keep = 0;
+
+    if (traffic.request_cycle - traffic.last_commit_cycle != (early ? -1 : delay) || traffic.architectural[1] != jump_tag)
+      fail($sformatf("%s: the flush came %0d cycles after the jump's commit", scenario, traffic.request_cycle - traffic.last_commit_cycle));
+    op = dispatched(after[0], scenario);
+    if (!early)
+      expect_tag(scenario, "src1 of x1 after the flush", op[7:0], jump_tag);
+    op = dispatched(jump, scenario);
+    $display("%s: x1 kept tag %h (epoch_open %b, commit in cycle %0d, flush in cycle %0d)",
+             scenario, jump_tag, op[59], traffic.last_commit_cycle, traffic.request_cycle);
+    traffic.commit_budget = -1;
+  endtask
+
+  // An operation dropped by a recovery (or a flush) writes back in cycle r + offset, and the first
+  // group after it takes the dropped tag again for x4. Consumers of x4 in the same group and the
+  // next ones must see it not ready until x4's new owner writes back.
+  task automatic late_writeback(bit flush, int offset);
+    string request = flush ? "flush" : "recovery";
+    string scenario = $sformatf("late writeback (%s in cycle r, writeback in cycle r + %0d)", request, offset);
+    bit [149:0] first;
+    bit [149:0] dropped;
+    bit [149:0] consumer [7];
+    bit [189:0] op;
+    bit [7:0] dropped_tag;
+    bit [2:0] epoch;
+    int owner_index;
+    int writeback_cycle;
+    directed_start();
+
+    traffic.commit_budget = 0;
+    traffic.writeback_min = 40;
+    traffic.writeback_max = 40;
+    first = traffic.directed_op(flush ? OTHER : BRANCH, -1, 2);
+    dropped = traffic.directed_op(OTHER, 3, 2);
+    traffic.script.push_back(traffic.directed_group(first, dropped));
+    wait_script();
+    op = dispatched(dropped, scenario);
+    dropped_tag = op[47:40];
+    op = dispatched(first, scenario);
+    epoch = op[62:60] + 3'd1;
+
+    consumer[0] = traffic.directed_op(OTHER, 4, 2);
+    consumer[1] = traffic.directed_op(OTHER, 5, 4);
+    consumer[2] = traffic.directed_op(OTHER, 6, 4);
+    consumer[3] = traffic.directed_op(OTHER, -1, 4, 4);
+    consumer[4] = traffic.directed_op(OTHER, -1, 1, 4);
+    consumer[5] = traffic.directed_op(OTHER, 7, 2, 3, 4);
+    traffic.script.push_back(traffic.directed_group(consumer[0], consumer[1]));
+    traffic.script.push_back(traffic.directed_group(consumer[2], consumer[3]));
+    traffic.script.push_back(traffic.directed_group(consumer[4], consumer[5]));
+    traffic.script_waits = 1;
+    traffic.writeback_min = 10;
+    traffic.writeback_max = 10;
+    traffic.late_writeback_offset = offset;
+    traffic.request_cycle = -1;
+    if (flush)
+      traffic.request_flush = 1;
+    else
+      traffic.request_epoch = epoch;
+    wait_request();
+    if (traffic.late_tag != dropped_tag || traffic.late_cycle != traffic.request_cycle + offset)
+      fail($sformatf("%s: the dropped tag %h was not written back in cycle r + %0d", scenario, dropped_tag, offset));
+    op = dispatched(consumer[0], scenario);
+    if (op[47:40] != dropped_tag)
+      fail($sformatf("%s: the first group after it did not take tag %h again", scenario, dropped_tag));
+
+    // consumers that transfer before the new owner writes back see the tag not ready
+    owner_index = traffic.find_dispatched(consumer[0]);
+    while (!traffic.rob[owner_index].written_back)
+      @(negedge clk);
+    writeback_cycle = traffic.rob[owner_index].writeback_cycle;
+    for (int i = 1; i < 6; i++) begin
+      int position = scoreboard.find_recent(consumer[i]);
+      op = scoreboard.recent[position].op;
+      for (int k = 0; k < 3; k++)
+        if (op[11*k+10] && op[11*k +: 8] == dropped_tag && scoreboard.recent[position].transfer <= writeback_cycle && op[11*k+8])
+          fail($sformatf("%s: src%0d of consumer %0d is ready before x4's new owner wrote back", scenario, k + 1, i));
+    end
+
+    $display("%s: tag %h written back in cycle %0d with r = %0d, taken again for x4 by the next group, whose owner wrote back in cycle %0d",
+             scenario, dropped_tag, traffic.late_cycle, traffic.request_cycle, writeback_cycle);
+
+    // and consumers after it see it ready
+    consumer[6] = traffic.directed_op(OTHER, -1, 4, 4, 4);
+    traffic.script.push_back(traffic.directed_group(consumer[6], traffic.directed_op(OTHER, -1), 2'b01));
+    wait_script();
+    traffic.late_writeback_offset = -1;
+    traffic.commit_budget = -1;
+  endtask
+
+  // Controls programmed before a core reset steer every group renamed after it, with decode valid
+  // in every cycle and a conditional branch in every group.
+  task automatic reset_under_controls(int reset_cycles, int settle_cycles);
+    int serialized;
+    apb_write(ADDR_CTRL, 2);
+    apb_write(ADDR_LIMIT, 3);
+    run_cycles(settle_cycles);
+    reset_core(reset_cycles);
+    wait_core_up();
+    serialized = scoreboard.serialized_openers;
+    run_cycles(150);
+    expect_read(ADDR_CTRL, 2);
+    expect_read(ADDR_LIMIT, 3);
+    if (settle_cycles > 0 && scoreboard.serialized_openers == serialized)
+      fail($sformatf("reset under controls (%0d cycles): no branch was checked against serialize after the reset", reset_cycles));
+    $display("reset under controls (%0d cycles, %0d after the writes): %0d branches checked against serialize and a limit of 3 after it",
+             reset_cycles, settle_cycles, scoreboard.serialized_openers - serialized);
   endtask
 
   // TESTS
@@ -418,6 +710,35 @@ module rat_tb;
   task automatic test_recovery();
     bit [31:0] data;
     bit error;
+    wait_core_up();
+
+    // stale mappings of closed epochs, from reset on, then at other distances, around the wrap
+    // of the epoch numbers and in slot 1
+    stale_mapping(0, 3, 1, 0, 0);
+    stale_mapping(0, 3, 1, 1, 1);
+    stale_mapping(0, 7, 1, 0, 1);
+    stale_mapping(0, 4, 3, 1, 0);
+    stale_mapping(0, 2, 2, 0, 0);
+    stale_mapping(6, 4, 1, 1, 0);
+    stale_mapping(7, 3, 2, 0, 1);
+    stale_mapping(5, 7, 1, 1, 1);
+
+    // flushes for mispredicted jumps, first under serialize, which keeps jumps and returns from
+    // opening an epoch in revision B as well
+    if (protocol_break == "early_flush")
+      jump_flush(0, 0, 1);
+    apb_write(ADDR_CTRL, 2);
+    run_cycles(100);
+    jump_flush(0, 0);
+    jump_flush(1, 0);
+    jump_flush(2, 0);
+    apb_write(ADDR_CTRL, 0);
+    run_cycles(100);
+    jump_flush(0, 1);
+    jump_flush(1, 2);
+    jump_flush(2, 3);
+    directed_start();
+
     traffic.branch_percent = 25;
     traffic.register_pool = 12;
     traffic.ready_percent = 40;
@@ -545,6 +866,22 @@ module rat_tb;
     bit [11:0] addr;
     bit [31:0] data;
     bit error;
+
+    // serialize and a limit of 3 survive a core reset in mid-traffic
+    wait_core_up();
+    traffic.single_percent = 0;
+    traffic.branch_every = 2;
+    traffic.enabled = 1;
+    reset_under_controls(20, 200);
+    reset_under_controls(45, 200);
+    apb_write(ADDR_CTRL, 0);
+    apb_write(ADDR_LIMIT, 8);
+    run_cycles(200);
+    reset_under_controls(30, 0);
+    apb_write(ADDR_CTRL, 0);
+    apb_write(ADDR_LIMIT, 8);
+    traffic.default_knobs();
+
     traffic.branch_percent = 15;
     traffic.register_pool = 16;
     traffic.ready_percent = 80;
@@ -726,6 +1063,17 @@ module rat_tb;
   endtask
 
   task automatic test_wakeup();
+    wait_core_up();
+
+    // late writebacks of dropped operations whose tags the next group takes again
+    if (protocol_break == "late_writeback")
+      late_writeback(0, 2);
+    late_writeback(0, 1);
+    late_writeback(0, 0);
+    late_writeback(1, 1);
+    late_writeback(1, 0);
+    directed_start();
+
     traffic.register_pool = 3;
     traffic.dest_percent = 80;
     traffic.source_percent = 90;
@@ -749,8 +1097,12 @@ module rat_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($value$plusargs("trace=%d", trace_from));
+    if ($test$plusargs("compare=off"))
+      compare = 0;
+    void'($value$plusargs("break=%s", protocol_break));
     model = new();
     traffic = new(model, seed);
+    scoreboard = new();
     apb_random = new(seed + 1000);
     sequence_random = new(seed + 2000);
     case (test_name)

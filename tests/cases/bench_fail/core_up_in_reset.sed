@@ -1,0 +1,1 @@
+s/core_up <= 1'b0;/core_up <= 1'b1;/

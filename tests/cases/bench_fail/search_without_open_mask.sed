@@ -1,0 +1,1 @@
+s/written\[epoch\] = open_mask\[epoch\] & (/written[epoch] = (/
