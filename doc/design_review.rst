@@ -151,3 +151,48 @@ Later findings
        low until then.
      - bench run with a core reset alone in mid-traffic and decode valid from
        the first cycle after the reset
+   * - DR13
+     - Branches open epochs 1, 2 and 3, and epoch 3 maps x5 to tag 50. A
+       recovery to epoch 1 clears only column 1 and frees tag 50. A search over
+       all eight columns then finds the stale bit of epoch 3 and returns tag 50
+       for x5 instead of the committed tag 5.
+     - blocker
+     - The search is masked to the open epochs, from ``tail`` and ``live``,
+       which are loop sources, and a column is cleared when its epoch is opened
+       again. The design already did this. The plan and the interface now say
+       that dropped epochs are never seen.
+     - recovery run with this sequence, other distances, wrapped epoch numbers
+       and slot 1, and the bench's source-tag check
+   * - DR14
+     - An indirect call renames x1 from tag 7 to tag 40 and is mispredicted. A
+       flush sent before the call's commit returns tag 40 to the free list,
+       and the commit then maps x1 to 40 and frees tag 7. Tag 40 is mapped and
+       free at once, and the free list holds one tag too many.
+     - major
+     - The interface states when the core may flush. For a misprediction the
+       operation is kept, so its commit comes before the flush or in the same
+       cycle, where commits apply first. For an exception the faulting
+       operation never commits.
+     - recovery run with the flush in the same cycle as the call's commit in
+       either slot and later, and the bench's tag-ownership check
+   * - DR15
+     - A divide on the wrong path owns tag 50 when a recovery frees it. A load
+       takes tag 50 again, and the divide's late writeback then sets the ready
+       bit, so the load's consumers are dispatched as ready.
+     - major
+     - The interface allows a discarded operation's writeback only in the
+       cycle of the recovery or flush and the next one. No group is renamed in
+       the cycle after a recovery, so a reallocation clears the bit on or after
+       the edge that such a writeback sets it, and the clear wins.
+     - writebacks of discarded operations in both cycles in the random
+       runs, the directed reallocation cases of the wakeup run, and the
+       bench's ready check
+   * - DR16
+     - The case of DR12 with a chicken bit as well: after a core reset alone,
+       groups would be renamed with ``serialize`` off and more epochs than the
+       programmed limit of 3 until the values were sent again.
+     - major
+     - As DR12: ``dec_ready`` stays low until the control values have
+       arrived again, so no group is renamed with the defaults.
+     - core reset run with a limit of 3 and ``serialize`` set, decode valid in
+       every cycle, and the bench's control check

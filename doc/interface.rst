@@ -398,9 +398,10 @@ cycle of the last kept operation's commit or later:
   the operation itself is kept, and its commit is presented before the flush or
   in the same cycle
 
-A flush presented ahead of a kept operation's commit returns that operation's
-new tag to the free list, and the later commit maps the register to it as
-well, so one tag is then both mapped and free.
+A flush presented ahead of a kept operation's commit breaks the protocol. It
+returns that operation's new tag to the free list, so the tag can be allocated
+again while the later commit maps the register to it, and the free list can
+count one entry too many.
 
 An applied recovery or a flush presented in cycle *r* discards every group
 taken on decode in cycle *r* or earlier that has not transferred on dispatch by
@@ -522,6 +523,12 @@ after it. Until then the core renames nothing and ``dec_ready`` is 0. So a
 core reset keeps the programmed values, and a write made during a core reset
 is delivered when it ends. The core therefore needs ``pclk`` running and the
 APB side out of reset to start.
+
+Renaming after a core reset can start with the values of a handshake that was
+in flight when the reset began. A value written before or during the reset then
+arrives with the next handshake. With both clocks running and neither domain in
+reset, a value written to ``CTRL`` or ``LIMIT`` steers renaming at most six
+``pclk`` cycles and four ``clk`` cycles after the write completes.
 
 Debug reads
 ~~~~~~~~~~~

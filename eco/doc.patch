@@ -97,7 +97,7 @@
    the operation itself is kept, and its commit is presented before the flush or
    in the same cycle
  
-@@ -462,7 +486,7 @@
+@@ -463,7 +487,7 @@
       - 0
       - bit 0 ``throttle``: rename at most one group every two cycles; bit 1
         ``serialize``: a group holding a conditional branch waits until only
@@ -106,4 +106,3 @@
     * - 0x004
       - ``LIMIT``
       - RW
-Only in b/doc: interface.rst.orig
