@@ -24,8 +24,37 @@ step() {
     tail -n 4 "build/ci/$name.log"
 }
 
+# A step started in the background, on spare cores, and judged later by finish_step.
+declare -A background_pid background_start
+
+start_step() {
+    local name=$1
+    shift
+    background_start[$name]=$SECONDS
+    "$@" > "build/ci/$name.log" 2>&1 &
+    background_pid[$name]=$!
+}
+
+finish_step() {
+    local name=$1
+    echo "=== $name"
+    if wait "${background_pid[$name]}"; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - background_start[$name])) s, in the background)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - background_start[$name])) s, in the background)"
+    fi
+    tail -n 4 "build/ci/$name.log"
+}
+
+# The bench's own checks on bad inputs build on four threads beside the eight of sign-off.
+start_step bench-fail make bench-fail
+
 # A run whose verdict is FAIL or ERROR exits non-zero; PARTIAL and OPEN exit 0.
 step function signoff run signoff/rat.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
+finish_step bench-fail
 step flow make ci-flow
 step vt-share make vt-share
 step vt-share-fail make vt-share-fail
