@@ -98,7 +98,10 @@ Power
 Hand-off views
 --------------
 
-The hand-off is built by make from the routed database: GDS, LEF abstract, Liberty timing views
-at the slow and fast corners (each written in a session with only its own corner loaded), the
-netlist, SPEF and the SDC of each mode. The views and their run are listed in the run records
-once the block is routed.
+The hand-off is built by make from each revision's routed database: the database itself, GDS,
+LEF abstract, Liberty timing views at the slow and fast corners (each written in a session with
+only its own corner loaded, from the functional SDC without its driving cells, so the clock
+port's driver is not counted into every arc), the netlist, SPEF and the SDC of each mode.
+``make signoff`` writes them for both revisions, in ``build/rat/views`` and
+``build/eco/views``. The two abstracts have the same outline and pins and differ only in a few
+obstruction shapes on the lower layers, where revision B's cells stand.

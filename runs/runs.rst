@@ -89,3 +89,13 @@ figure.
      - 0
      - 21,347
      - r07_revision_b.rst
+   * - r08
+     - 0894067
+     - sign-off of both revisions, PASS, new bench
+     - +42.9 / +29.5
+     - 0
+     - +9.2 / +9.1
+     - 0
+     - 0
+     - 21,347
+     - r08_second_review.rst
