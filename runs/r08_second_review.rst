@@ -71,6 +71,13 @@ The DRC deck runs on 47 of the die's 231 windows in each run. Two more draws on 
     PASS  drc          3 of 3 items passed, 831 s
         note: 23583 markers lie in 11 rules that stock blocks break too, and are not judged
 
+The same two draws on revision B (``signoff/rat_eco.toml``) passed::
+
+    PASS  drc          3 of 3 items passed, 909 s
+        note: 23866 markers lie in 11 rules that stock blocks break too, and are not judged
+    PASS  drc          3 of 3 items passed, 907 s
+        note: 23600 markers lie in 11 rules that stock blocks break too, and are not judged
+
 The draws may share windows, and we did not count how many distinct windows the three covered.
 Not checked, as in r06: IR drop is fed at the block's M6 pins as ideal sources, and the SRAM
 figures rest on a typical-only view and are estimates.
