@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 48000
 
 [limits]
 ir_drop_pct = 3.0
@@ -76,3 +76,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 1.95
+
+# OUTLINE
+# The 5:1 die that holds the frozen RTL at 48% starting utilization, with its edge margins.
+[[goal]]
+figure = "die_area_um2"
+max = 22200

@@ -2,11 +2,6 @@ include = "signoff/rat.limits.toml"
 design = "build/eco/design.json"
 patience = 3
 
-# The locked planned size of 96,000 cells is twice the specification's 48,000, so the bar
-# on the synthesized netlist is tightened to 1.5 times 48,000, as for revision A.
-[limits]
-size_ratio = 0.75
-
 [files]
 synth = "build/eco/synth.v"
 def = "build/eco/final.def"
