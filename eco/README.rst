@@ -21,9 +21,9 @@ is carried by three patches, which make applies to copies under ``build/eco/``:
      - ``rtl/rat_pkg.sv``, ``rtl/rat_epoch_ctrl.sv``
      - the allocation term
    * - ``bench.patch``
-     - ``tb/rat_model.sv``, ``tb/rat_traffic.sv``, ``tb/rat_tb.sv``, ``design.json``
-     - the rule in the reference model, counts of the cases it meets, and the run ``jumps``
-       in place of the second random seed
+     - ``tb/rat_model.sv``, ``tb/rat_traffic.sv``, ``tb/rat_tb.sv``
+     - the rule in the reference model, counts of the cases it meets, and the jump and return
+       sequence at the end of the run ``limit``
    * - ``doc.patch``
      - ``doc/interface.rst``
      - the interface of revision B
@@ -42,6 +42,20 @@ with the limit (two and three epochs free) and one AND-OR level in front of the 
 buffers that drive ``opens``. No register is added. Revision A already counts only
 conditional branches in the room check and ``serialize_ok``, so the loads of ``opens`` and
 everything else stay as they are.
+
+Bench runs
+----------
+
+Revision B keeps the twelve runs of revision A with the same plusargs, both random seeds
+included. Sign-off allows a bench twelve runs at most, and revision A already has twelve, so
+the jump and return cases cannot take a run of their own. They follow the limit sequence in the
+run ``limit`` instead, because the rule depends on the limit and the live count. That part
+walks every limit from 3 to 8 with jumps and returns at 45% of the operations, then sets
+``serialize``, and fails the run when it meets no jump that opened with exactly two epochs free,
+none that opened with more, none that stayed closed with one or with none free, none under
+``serialize``, or no recovery to and no commit of an epoch that a jump or return opened. Where
+the other runs send random traffic, 4 to 10% of its operations are jumps and returns (the
+workload has none), and the reference model checks each of them against the rule.
 
 Running it
 ----------
@@ -143,16 +157,17 @@ Results
    * - revision-A bench, revision-B RTL
      - 11 of 12 runs fail at the first jump that opens an epoch (the workload run has no jumps)
    * - revision-B bench, revision-A RTL
-     - the run ``jumps`` fails at cycle 78, where a return should have opened an epoch
+     - the run ``limit`` fails at cycle 78, where a return should have opened an epoch
    * - sign-off, design and bench
      - pass (``--only design,bench``)
 
-In the run ``jumps`` the bench met 202 jumps that opened with exactly two epochs free and 264
-with more, 901 that stayed closed with one free and 754 with none, and 215 under
-``serialize``. It recovered to 156 epochs that a jump or return opened and committed 170 such
-openers. The run fails when any of these counts is 0. Two wrong versions of the RTL were tried
-on it and both failed: one that ignores the opening by slot 0 when slot 1 holds a jump, and
-one that lets jumps open epochs under ``serialize``.
+In the jump and return part of the run ``limit`` the bench met 198 jumps that opened with
+exactly two epochs free and 255 with more, 921 that stayed closed with one free and 748 with none,
+and 241 under ``serialize``. It recovered to 121 epochs that a jump or return opened and
+committed 188 such openers. The run fails when any of these counts is 0. When the same sequence
+was a run of its own (run r07), two wrong versions of the RTL were tried on it and both failed:
+one that ignores the opening by slot 0 when slot 1 holds a jump, and one that lets jumps open
+epochs under ``serialize``. They were not tried again after the sequence moved into ``limit``.
 
 Synthesis with the flow's settings:
 

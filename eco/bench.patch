@@ -1,14 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -56,7 +56,7 @@
-     "plusargs": [
-       "+test=workload",
-       "+test=random +seed=1",
--      "+test=random +seed=2",
-+      "+test=jumps",
-       "+test=recovery",
-       "+test=exhaust",
-       "+test=limit",
 --- a/tb/rat_model.sv
 +++ b/tb/rat_model.sv
 @@ -116,6 +116,9 @@
@@ -192,11 +181,17 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "random";
-@@ -1117,6 +1157,7 @@
-       "bypass":     test_bypass();
-       "nodest":     test_nodest();
-       "wakeup":     test_wakeup();
-+      "jumps":      test_jumps();
-       default:      fail($sformatf("unknown test %s", test_name));
-     endcase
-     final_check();
+@@ -1110,7 +1150,12 @@
+       "random":     test_random();
+       "recovery":   test_recovery();
+       "exhaust":    test_exhaust();
+-      "limit":      test_limit();
++      "limit": begin
++        // The bench is held to twelve runs, so the jump and return cases of revision B follow
++        // the limit sequence in the same run.
++        test_limit();
++        test_jumps();
++      end
+       "core_reset": test_core_reset();
+       "apb_reset":  test_apb_reset();
+       "apb":        test_apb();

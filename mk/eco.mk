@@ -77,11 +77,11 @@ eco-bench-fail: eco-patch
 	    echo "the revision-A bench passed on the revision-B RTL"; exit 1; fi
 	@grep -m 1 -A 2 "^cycle" $(ECO_DIR)/base_bench/nodest.log
 	@grep -q "BENCH FAIL" $(ECO_DIR)/base_bench/nodest.log
-	-$(ECO_DIR)/base_rtl/obj/Vrat_tb +test=jumps $(CLOCK_PLUSARG) > $(ECO_DIR)/base_rtl/jumps.log 2>&1
-	@if grep -qx "BENCH PASS" $(ECO_DIR)/base_rtl/jumps.log; then \
+	-$(ECO_DIR)/base_rtl/obj/Vrat_tb +test=limit $(CLOCK_PLUSARG) > $(ECO_DIR)/base_rtl/limit.log 2>&1
+	@if grep -qx "BENCH PASS" $(ECO_DIR)/base_rtl/limit.log; then \
 	    echo "the revision-B bench passed on the revision-A RTL"; exit 1; fi
-	@grep -m 1 -A 2 "^cycle" $(ECO_DIR)/base_rtl/jumps.log
-	@grep -q "BENCH FAIL" $(ECO_DIR)/base_rtl/jumps.log
+	@grep -m 1 -A 2 "^cycle" $(ECO_DIR)/base_rtl/limit.log
+	@grep -q "BENCH FAIL" $(ECO_DIR)/base_rtl/limit.log
 	@echo "each bench failed on the other revision's RTL, as it must"
 
 # SYNTHESIS
