@@ -136,13 +136,16 @@ eco-equivalence:
 	@tail -3 $(ECO_DIR)/equivalence.log
 
 # SIGN-OFF OF REVISION B
-# The same limits, the frozen base and the project's checks on the ECO netlist.
+# The same limits, the frozen base, the project's checks on the ECO netlist and the supply wiring
+# against the base.
 ECO_SIGNOFF_OUT := build/signoff/rat_eco
 
 eco-signoff: eco
 	@status=0; \
 	signoff run signoff/rat_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-equivalence || status=1; \
+	$(MAKE) supply-wiring || status=1; \
+	$(MAKE) supply-wiring-fail || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) reset-xcheck XCHECK_NETLIST=$(ECO_DIR)/final.v RTL_FILES="$(ECO_RTL)" CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) vt-share VT_DESIGN=$(ECO_DIR)/final.def || status=1; \
