@@ -40,7 +40,7 @@ LAYOUT_ENV := $(KIT_ENV) FAST_LIBS LAYOUT_HOOKS
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC)
 
 .PHONY: all synth floorplan place cts route finish gds views equivalence early check check-fail picture pictures
-.PHONY: clock-window clock-window-fail check-routed check-routed-fail sram-feed sram-feed-fail signoff ci-flow ci clean
+.PHONY: clock-window clock-window-fail check-routed check-routed-fail sram-feed sram-feed-fail signoff loop-paths ci-flow ci clean
 
 all: gds
 
@@ -212,6 +212,15 @@ signoff: gds
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
+# SEARCH LOOP AND ALLOCATION TERM
+# The worst paths of the loop on a routed database, LOOP_BUILD being build/rat or build/eco.
+LOOP_BUILD ?= $(BUILD)
+
+loop-paths:
+	STAGE_INPUT=$(LOOP_BUILD)/final.odb LOOP_SPEF=$(LOOP_BUILD)/final.spef \
+	    $(PNR_RUN) -log $(LOOP_BUILD)/loop_paths.log scripts/loop_paths.tcl > /dev/null
+	@grep -A 6 "^LOOP" $(LOOP_BUILD)/loop_paths.log
+
 # HAND-OFF VIEWS
 # GDS, abstract, a timing view per corner, netlist, parasitics and the SDC of each mode.
 # write_views BUILD FOLDER: the views of that folder's routed database, in its views/ folder
@@ -247,3 +256,4 @@ ci:
 include mk/checks.mk
 include mk/eco.mk
 include mk/bench.mk
+include mk/supply.mk

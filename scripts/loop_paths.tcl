@@ -1,5 +1,14 @@
-source flow/setup.tcl
-estimate_parasitics -placement
+# A routed database is timed with its extracted parasitics and the built tree at the slow corner,
+# a placed one with placement estimates and ideal clocks.
+if {[info exists ::env(LOOP_SPEF)]} {
+    set clock_tree_built 1
+    source flow/setup.tcl
+    set_propagated_clock [all_clocks]
+    read_spef $::env(LOOP_SPEF)
+} else {
+    source flow/setup.tcl
+    estimate_parasitics -placement
+}
 
 # SEARCH LOOP
 set selection [get_cells -hierarchical {g_search*select* g_search*override*}]
