@@ -256,4 +256,5 @@ ci:
 include mk/checks.mk
 include mk/eco.mk
 include mk/bench.mk
+include mk/trace.mk
 include mk/supply.mk

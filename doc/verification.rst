@@ -410,6 +410,41 @@ model agree on them, so only the scoreboard fails. The changed RTL copies run
 without the comparison, which would fail first: on the same runs the model
 fails on ``dsp_op``, ``dec_ready`` and ``dsp_valid``.
 
+Port traces against the frozen RTL
+----------------------------------
+
+Any change to the RTL after the freeze must keep every port cycle-identical. ``make
+port-traces`` (``mk/trace.mk``) runs the twelve runs on the working RTL with a recording top
+(``tests/port_trace_top.sv``) around the bench. The top writes every output port of ``rat`` at
+every rising edge of its clock: ``dec_ready``, ``dsp_valid``, all of ``dsp_op`` (invalid slots
+included) and ``scan_out`` on ``clk``, and the APB outputs on ``pclk``. The traces are compared
+with digests of the traces of the RTL at the freeze commit (fe13a0d), kept in
+``tests/cases/port_traces/``: one SHA-256 for each block of 1,000 cycles, with the cycle counts
+and a digest of the bench and the recording top. A changed bench therefore fails the target until
+``make port-traces-reference`` writes the digests again from the freeze commit's RTL, which it
+takes from git.
+
+A difference names the run, the clock and the first differing block. Where the checkout has the
+freeze commit, the target makes the frozen RTL's own traces again and also gives the first
+differing cycle and both values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - comparison
+     - outcome
+   * - working RTL against the freeze commit
+     - 12 of 12 runs equal, 97,721 ``clk`` and 10,417 ``pclk`` cycles (``make port-traces``)
+   * - a copy of ``rat_input.sv`` with ``dec_ready`` registered once more
+       (``tests/cases/port_traces/late_dec_ready.sed``)
+     - fails in all twelve runs at ``clk`` cycle 73, where ``dec_ready`` reads 0 against 1
+       (``make port-traces-fail``)
+   * - the freeze commit against its parent, the change that added the ECO point
+     - 12 of 12 runs equal, the same cycle counts, and the raw traces are byte-identical
+
+CI runs ``make port-traces`` and ``make port-traces-fail``.
+
 Interpretations
 ---------------
 

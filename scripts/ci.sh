@@ -62,6 +62,8 @@ step reset-xcheck make reset-xcheck
 step reset-xcheck-fail make reset-xcheck-fail
 step scan-shift make scan-shift
 step scan-shift-fail make scan-shift-fail
+step port-traces make port-traces
+step port-traces-fail make port-traces-fail
 step eco-bench make eco-bench
 step eco-bench-fail make eco-bench-fail
 
