@@ -210,30 +210,53 @@ signoff: gds
 	$(MAKE) sram-feed || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) views-sdc-check || status=1; \
+	$(MAKE) views-sdc-check-fail || status=1; \
 	exit $$status
 
 # SEARCH LOOP AND ALLOCATION TERM
 # The worst paths of the loop on a routed database, LOOP_BUILD being build/rat or build/eco.
+# LOOP_SPEF can name sign-off's own slow-corner extraction in place of the flow's.
 LOOP_BUILD ?= $(BUILD)
+LOOP_SPEF ?= $(LOOP_BUILD)/final.spef
+LOOP_LOG ?= $(LOOP_BUILD)/loop_paths.log
 
 loop-paths:
-	STAGE_INPUT=$(LOOP_BUILD)/final.odb LOOP_SPEF=$(LOOP_BUILD)/final.spef \
-	    $(PNR_RUN) -log $(LOOP_BUILD)/loop_paths.log scripts/loop_paths.tcl > /dev/null
-	@grep -A 6 "^LOOP" $(LOOP_BUILD)/loop_paths.log
+	STAGE_INPUT=$(LOOP_BUILD)/final.odb LOOP_SPEF=$(LOOP_SPEF) \
+	    $(PNR_RUN) -log $(LOOP_LOG) scripts/loop_paths.tcl > /dev/null
+	@grep -A 6 "^LOOP" $(LOOP_LOG)
 
 # HAND-OFF VIEWS
 # GDS, abstract, a timing view per corner, netlist, parasitics and the SDC of each mode.
+# Each mode's SDC is resolved in openroad on the routed DEF at the slow corner, as sign-off reads
+# it, so that the views need no sign-off helper. A second session reads the resolved copy, and both
+# sessions must write out the same constraints. The checksums come last.
+VIEW_SDC_RUN = openroad -exit -no_splash -threads $(THREADS)
+
 # write_views BUILD FOLDER: the views of that folder's routed database, in its views/ folder
 define write_views
-	rm -rf $(1)/views
-	mkdir -p $(1)/views
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(1)/final.gds $(1)/final.spef $(1)/final.odb $(1)/views/
-	grep -v set_driving_cell $(SDC_FUNC) > $(1)/views/timing_model.sdc
+	rm -rf $(1)/views $(1)/view_sdc
+	mkdir -p $(1)/views $(1)/view_sdc
+	cp $(1)/final.gds $(1)/final.spef $(1)/final.odb $(1)/views/
+	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	    mode=$$(basename $$sdc .sdc); \
+	    SOURCE_SDC=$$sdc VIEW_SDC=$(1)/views/$$mode.sdc SDC_AS_READ=$(1)/view_sdc/$$mode.source.sdc \
+	    STAGE_DEF=$(1)/final.def STAGE_SPEF=$(1)/final.spef \
+	    $(VIEW_SDC_RUN) -log $(1)/views/$$mode.log flow/view_sdc.tcl > /dev/null || exit 1; \
+	    SOURCE_SDC=$(1)/views/$$mode.sdc SDC_AS_READ=$(1)/view_sdc/$$mode.view.sdc \
+	    STAGE_DEF=$(1)/final.def STAGE_SPEF=$(1)/final.spef \
+	    $(VIEW_SDC_RUN) -log $(1)/view_sdc/$$mode.log flow/view_sdc.tcl > /dev/null || exit 1; \
+	    diff $(1)/view_sdc/$$mode.source.sdc $(1)/view_sdc/$$mode.view.sdc > $(1)/view_sdc/$$mode.diff || \
+	        { echo "$(1)/views/$$mode.sdc reads otherwise than $$sdc, see $(1)/view_sdc/$$mode.diff"; exit 1; }; \
+	    grep "^VIEW SDC" $(1)/views/$$mode.log; \
+	done
+	grep -v set_driving_cell $(1)/views/$(notdir $(SDC_FUNC)) > $(1)/views/timing_model.sdc
 	for corner in slow fast; do \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(1)/views VIEWS_SDC=$(1)/views/timing_model.sdc \
 	    STAGE_INPUT=$(1)/final.odb STAGE_SPEF=$(1)/final.spef \
 	    $(PNR_RUN) -log $(1)/views/$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
+	cd $(1)/views && files=$$(ls) && sha256sum $$files > SHA256SUMS
 	@ls $(1)/views
 endef
 
@@ -258,3 +281,4 @@ include mk/eco.mk
 include mk/bench.mk
 include mk/trace.mk
 include mk/supply.mk
+include mk/views.mk

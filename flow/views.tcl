@@ -19,11 +19,9 @@ read_liberty $::env(MACRO_LIB)
 read_db $::env(STAGE_INPUT)
 
 # CONSTRAINTS
-# The copy of the functional SDC has no driving cells, since a view counts the clock port's
-# driver into every arc.
-set ::clock_tree_built 1
+# The views' functional SDC, with its reference pins resolved and its clocks propagated, less the
+# driving cells, since a view counts the clock port's driver into every arc.
 read_sdc $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
 read_spef $::env(STAGE_SPEF)
 
 # VIEWS

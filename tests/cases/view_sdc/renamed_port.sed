@@ -1,0 +1,1 @@
+s/\<dsp_ready\>/dsp_rdy/g

@@ -1,0 +1,1 @@
+/^# CORE CLOCK INTERFACES$/a source /opt/signoff/sdc.tcl
