@@ -196,3 +196,60 @@ Later findings
        arrived again, so no group is renamed with the defaults.
      - core reset run with a limit of 3 and ``serialize`` set, decode valid in
        every cycle, and the bench's control check
+   * - DR17
+     - Revision B's layout ECO routes 134 nets again beside the M3 and M5
+       straps. A via or strap that the router moves or cuts would pass
+       sign-off, whose frozen table holds ports, pins, pin order, outline,
+       clock tree and placement but not the power grid, which the
+       specification freezes too.
+     - major
+     - ``make eco-signoff`` runs ``make supply-wiring``, which requires every
+       special wire and via of ``VDD`` and ``VSS`` in revision B's DEF to
+       equal revision A's, by net, layer, width, points and via.
+     - ``make supply-wiring`` in every sign-off of revision B, and
+       ``make supply-wiring-fail`` on copies with one strap or one via removed
+   * - DR18
+     - Revision B's bench replaced the second random seed by the run
+       ``jumps``, so revision B was checked on one random seed where
+       revision A has two.
+     - minor
+     - Revision B keeps all twelve runs of revision A. Sign-off allows a
+       bench twelve runs, so the jump and return cases follow the limit
+       sequence in the run ``limit``.
+     - ``make eco-bench`` and ``make eco-bench-fail``, in CI
+   * - DR19
+     - Sign-off's DRC judges 47 of the die's 231 windows in each run, and
+       the records claimed three passing draws per revision without saying
+       how much of the die they covered.
+     - minor
+     - The run records count the distinct windows of the recorded draws
+       with ``scripts/drc_windows.py`` and state the figure. Sign-off's DRC
+       stays the only DRC.
+     - run r09: 105 of 231 windows over three draws on each revision
+   * - DR20
+     - The SDC in the hand-off views sources the sign-off command's helper
+       and computes the port delays from it. A chip team without that file
+       cannot read the views' SDC.
+     - major
+     - The views' SDC of each mode is written from a session that holds the
+       routed database after the tree, with the port delays resolved to
+       their clock and reference pin, so nothing is sourced.
+     - ``make views-sdc-check`` on both revisions' views in a fresh session,
+       and ``make views-sdc-check-fail``
+   * - DR21
+     - A later change to the RTL for speed or area could move a port by a
+       cycle where the bench's model leaves the value free (``dsp_op`` of an
+       invalid slot), and nothing compared the RTL with the frozen RTL.
+     - major
+     - ``make port-traces`` compares every output port in every cycle of
+       the twelve runs with digests of the frozen RTL's traces.
+     - ``make port-traces`` and ``make port-traces-fail`` in CI, and the
+       comparison of the freeze commit with its parent
+   * - DR22
+     - The search loop and the allocation term had run records only at
+       placement (r02) and from the ECO stage (r07), not on the final
+       routed and extracted databases that are handed over.
+     - minor
+     - ``make loop-paths`` reports the worst paths of both on a routed
+       database with its extracted parasitics.
+     - run r09, on both revisions

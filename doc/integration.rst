@@ -98,10 +98,71 @@ Power
 Hand-off views
 --------------
 
-The hand-off is built by make from each revision's routed database: the database itself, GDS,
-LEF abstract, Liberty timing views at the slow and fast corners (each written in a session with
-only its own corner loaded, from the functional SDC without its driving cells, so the clock
-port's driver is not counted into every arc), the netlist, SPEF and the SDC of each mode.
-``make signoff`` writes them for both revisions, in ``build/rat/views`` and
-``build/eco/views``. The two abstracts have the same outline and pins and differ only in a few
-obstruction shapes on the lower layers, where revision B's cells stand.
+``make views`` and ``make eco-views`` write the views of each revision from its routed database,
+in ``build/rat/views`` and ``build/eco/views``. ``make signoff`` writes both and reads each SDC
+back. Every views folder ends with ``SHA256SUMS``, the SHA-256 of each of its files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - file
+     - what it is
+     - checked with
+   * - ``final.odb``, ``final.gds``
+     - the routed database and the merged GDS
+     - sign-off's DRC (47 windows a draw) and LVS, layout and power checks, on the same DEF
+   * - ``rat.lef``
+     - abstract for the core floorplan: outline, pins and obstructions up to M7
+     - written from the database; both revisions have the same outline and pins
+   * - ``rat_slow.lib``, ``rat_fast.lib``
+     - timing models at SS and FF, each written in a session with only its own corner loaded,
+       from ``timing_model.sdc``
+     - not compared with flat timing here
+   * - ``rat.v``, ``final.spef``
+     - the routed netlist and the flow's extraction of it
+     - sign-off's equivalence and gate-level runs take the same netlist; sign-off extracts its own
+       parasitics
+   * - ``rat_func.sdc``, ``rat_shift.sdc``
+     - the constraints of each mode, self-contained
+     - ``make views-sdc-check``: read with the netlist, SPEF and the kit's Liberty alone, with no
+       warning and no unmatched object
+   * - ``timing_model.sdc``
+     - ``rat_func.sdc`` without its driving cell, which the timing models were written from
+     - as ``rat_func.sdc``
+
+The SDC of each mode is written on the routed block at the slow corner with the flow's SPEF.
+Each port delay names its clock and a reference pin, the register clock pin nearest the mean
+arrival of the tree, as sign-off's own constraints resolve them, so the views need no file of
+the sign-off tools. Sign-off chooses its reference pins on its own extraction and at each
+corner, so its pins differ from the views' by less than a picosecond of latency. In shift mode
+the kit's clock gates held open by ``scan_en`` pass no edge in OpenSTA, so the mean there leaves
+out the registers behind them and the pin can differ a little more.
+
+Read in a fresh session, the views give a worst setup slack of +42.3 ps for revision A and
++21.9 ps for revision B in functional mode, against +42.9 and +29.5 ps from sign-off, whose
+extraction reads lower. The flow's SPEF, and the timing models written from it, are therefore
+slightly pessimistic for revision B's allocation paths.
+
+What rests on the SRAM's typical-only view is an estimate: the SRAM paths in the timing models,
+which take the 10% derates of the constraints at both corners, and the SRAM power in the IR drop.
+
+Revisions and steppings
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - stepping
+     - epochs opened by
+   * - A, the frozen RTL (``build/rat``)
+     - A stepping, whose front end has no return-stack change
+     - conditional branches only
+   * - B, the layout ECO on revision A (``build/eco``)
+     - B stepping, with the front end's return-stack change
+     - conditional branches, and indirect jumps and returns while at least two epochs are free
+
+Both revisions have the same outline, pins, macros, power grid and clock tree, so one core
+floorplan takes either. The two abstracts differ only in a few obstruction shapes on the lower
+layers, where revision B's cells stand.

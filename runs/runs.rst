@@ -99,3 +99,13 @@ figure.
      - 0
      - 21,347
      - r08_second_review.rst
+   * - r09
+     - 134c498
+     - release bars on both revisions, PASS
+     - +42.9 / +29.5
+     - 0
+     - +9.2 / +9.1
+     - 0
+     - 0
+     - 21,347
+     - r09_release_bars.rst
