@@ -109,3 +109,13 @@ figure.
      - 0
      - 21,347
      - r09_release_bars.rst
+   * - r10
+     - d181f85
+     - release 1.0, both revisions, PASS
+     - +42.9 / +29.5
+     - 0
+     - +9.2 / +9.1
+     - 0
+     - 0
+     - 21,347
+     - r10_release_1_0.rst
