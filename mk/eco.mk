@@ -9,8 +9,10 @@ BASE_BENCH := tb/rat_model.sv tb/rat_traffic.sv tb/rat_tb.sv
 BENCH_MODELS = $(MACRO_MODEL) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
     $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 CLOCK_PLUSARG := +period_ns=1.066667
+# The C++ is compiled without optimization. That cuts a build from about 80 to 30 s, and the
+# twelve runs still take seconds.
 VERILATOR_FLAGS := --binary --timing -j $(ECO_THREADS) --top-module rat_tb -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-TIMESCALEMOD
+    -Wno-TIMESCALEMOD -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 .PHONY: eco-patch eco-bench eco-bench-4state eco-bench-fail eco-synth eco-signoff eco eco-layout eco-gds eco-equivalence eco-views
 

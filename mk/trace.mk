@@ -11,10 +11,8 @@ PORT_TRACE_TOP := tests/port_trace_top.sv
 PORT_TRACE = python3 scripts/port_traces.py
 TRACE_BENCH = $(BENCH_MODELS) $(BASE_BENCH) $(PORT_TRACE_TOP)
 
-# The C++ is compiled without optimization. That cuts the build from 80 to 30 s, and the twelve
-# runs still take under 10 s on four threads.
-TRACE_VERILATOR = $(subst --top-module rat_tb,--top-module port_trace_top,$(BENCH_VERILATOR)) \
-    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+# The bench's build flags, unoptimized C++ included, with the recording top as the top.
+TRACE_VERILATOR = $(subst --top-module rat_tb,--top-module port_trace_top,$(BENCH_VERILATOR))
 
 .PHONY: port-traces port-traces-reference port-traces-fail
 

@@ -49,23 +49,30 @@ finish_step() {
     tail -n 4 "build/ci/$name.log"
 }
 
-# The bench's own checks on bad inputs build on four threads beside the eight of sign-off.
+# Simulations build on four or three threads in the background, beside the eight of sign-off's
+# function checks and of the flow, and are judged after them.
 start_step bench-fail make bench-fail
 
 # A run whose verdict is FAIL or ERROR exits non-zero; PARTIAL and OPEN exit 0.
 step function signoff run signoff/rat.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 finish_step bench-fail
+
+start_step port-traces make port-traces
+start_step eco-bench make eco-bench ECO_THREADS=3
 step flow make ci-flow
+finish_step port-traces
+finish_step eco-bench
+
+start_step port-traces-fail make port-traces-fail
+start_step eco-bench-fail make eco-bench-fail ECO_THREADS=3
 step vt-share make vt-share
 step vt-share-fail make vt-share-fail
 step reset-xcheck make reset-xcheck
 step reset-xcheck-fail make reset-xcheck-fail
 step scan-shift make scan-shift
 step scan-shift-fail make scan-shift-fail
-step port-traces make port-traces
-step port-traces-fail make port-traces-fail
-step eco-bench make eco-bench
-step eco-bench-fail make eco-bench-fail
+finish_step port-traces-fail
+finish_step eco-bench-fail
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
