@@ -151,7 +151,7 @@ Results
    * - check
      - result
    * - revision-B bench, revision-B RTL, Verilator
-     - 12 of 12 runs pass, about 4 s of simulation in all
+     - 12 of 12 runs pass, about 34 s of simulation in all with the unoptimized build of CI
    * - revision-B bench, revision-B RTL, four-state simulator
      - 12 of 12 runs pass
    * - revision-A bench, revision-B RTL
