@@ -1,6 +1,26 @@
 DESIGN := rat
-BUILD := build/$(DESIGN)
 THREADS := 8
+
+# SPEED GRADE
+# GRADE=937 (the default) builds the 937.5 MHz grade of release 1.0 in build/rat, GRADE=1067 the
+# 1066.7 MHz grade in build/rat_1067. The constraints take the grade from RAT_GRADE.
+GRADE ?= 937
+GRADES := 937 1067
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) names no speed grade; the grades are $(GRADES))
+endif
+GRADE_SUFFIX := $(if $(filter 937,$(GRADE)),,_$(GRADE))
+GRADE_PERIOD_NS := $(if $(filter 937,$(GRADE)),1.066667,0.9375)
+export RAT_GRADE := $(GRADE)
+# The 937.5 MHz grade keeps the layout flow of release 1.0. In the faster grade's repairs, paths
+# through the ECO buffers keep a reserve for revision B's cone, and the nets between ports and their
+# buffers are held.
+export ECO_RESERVE_PS := $(if $(filter 937,$(GRADE)),0,80)
+export ECO_LOAD_RESERVE_PS := $(if $(filter 937,$(GRADE)),0,30)
+export HOLD_PORT_NETS := $(if $(filter 937,$(GRADE)),0,1)
+# The faster grade keeps release 1.0's core, 326.700 by 65.340 um.
+export FROZEN_CORE_UM := $(if $(filter 937,$(GRADE)),,326.700 65.340)
+BUILD := build/$(DESIGN)$(GRADE_SUFFIX)
 
 include tools/tools.mk
 
@@ -35,17 +55,21 @@ export DONT_USE RTL_FILES SDC_FUNC
 export TMPDIR := /tmp
 
 STAGE := python3 scripts/stage.py
-KIT_ENV := --env SLOW_LIBS MACRO_LIB TECH_LEF CELL_LEFS MACRO_LEF DONT_USE THREADS
-LAYOUT_ENV := $(KIT_ENV) FAST_LIBS LAYOUT_HOOKS
-FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC)
+KIT_ENV := --env SLOW_LIBS MACRO_LIB TECH_LEF CELL_LEFS MACRO_LEF DONT_USE THREADS RAT_GRADE
+LAYOUT_ENV := $(KIT_ENV) FAST_LIBS LAYOUT_HOOKS ECO_RESERVE_PS ECO_LOAD_RESERVE_PS HOLD_PORT_NETS FROZEN_CORE_UM
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/reserve.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts route finish gds views equivalence early check check-fail picture pictures
+.PHONY: all grade-design synth floorplan place cts route finish gds views equivalence early check check-fail picture pictures
 .PHONY: clock-window clock-window-fail check-routed check-routed-fail sram-feed sram-feed-fail signoff loop-paths ci-flow ci clean
 
 all: gds
 
 $(BUILD):
 	mkdir -p $@
+
+# The design description of the grade, for sign-off: design.json with the grade's core period.
+grade-design: | $(BUILD)
+	python3 scripts/grade_design.py design.json $(BUILD)/design.json --period-ns $(GRADE_PERIOD_NS)
 
 # SYNTHESIS
 synth: | $(BUILD)
@@ -86,13 +110,16 @@ finish: route
 # The SRAM has no drawn layout, so its cell stays empty in the merged GDS.
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-gds: finish
+# gds_merge DEF, GDS
+gds_merge = python3 scripts/merge_gds.py $(1) $(2) --top $(DESIGN) \
+    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) \
+    --gds $(CELL_GDS) --allow-empty fakeregfile_64x64
+
+gds: finish grade-design
 	@$(STAGE) gds --stamp $(BUILD)/gds.stamp \
 	    --inputs $(BUILD)/final.def scripts/merge_gds.py $(KIT_ENV) \
 	    --outputs $(BUILD)/final.gds \
-	    -- 'python3 scripts/merge_gds.py $(BUILD)/final.def $(BUILD)/final.gds --top $(DESIGN) \
-	        --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) \
-	        --gds $(CELL_GDS) --allow-empty fakeregfile_64x64 > $(BUILD)/gds.log 2>&1'
+	    -- '$(call gds_merge,$(BUILD)/final.def,$(BUILD)/final.gds) > $(BUILD)/gds.log 2>&1'
 	@tail -1 $(BUILD)/gds.log
 
 clean:
@@ -108,9 +135,9 @@ equivalence: place
 	@tail -3 $(BUILD)/equivalence.log
 
 # SIGN-OFF, EARLY
-SIGNOFF_CONFIG ?= signoff/rat.toml
+SIGNOFF_CONFIG ?= signoff/rat$(GRADE_SUFFIX).toml
 
-early: place
+early: place grade-design
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
 
 # FLOORPLAN AND SCAN TARGETS
@@ -175,8 +202,11 @@ check-routed-fail: finish
 
 # SRAM FEEDS
 # Current per via on each SRAM's supply feed, from the segment currents of sign-off's drop analysis.
-SIGNOFF_OUT := build/signoff/rat
-SRAM_FEED = python3 scripts/sram_feed.py --def $(BUILD)/final.def --lef $(MACRO_LEF)
+SIGNOFF_OUT := build/signoff/rat$(GRADE_SUFFIX)
+# The frozen macro grid was sized for 6.4 mW per SRAM at 937.5 MHz. At 1066.7 MHz the clock-pin
+# part scales with the clock and the sign-off power is 1.37 mW, about 7.3 mW in all.
+SRAM_SIZED_MW := $(if $(filter 937,$(GRADE)),6.4,7.3)
+SRAM_FEED = python3 scripts/sram_feed.py --def $(BUILD)/final.def --lef $(MACRO_LEF) --sized-mw $(SRAM_SIZED_MW)
 FEED_CURRENTS = $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
 
 sram-feed:
@@ -185,7 +215,7 @@ sram-feed:
 # The first SRAM's feed vias at twice the share that the grid was sized for must fail the check.
 sram-feed-fail:
 	mkdir -p $(CHECKS_DIR)/sram_feed
-	python3 tests/cases/sram_feed/overload_one_sram.py --def $(BUILD)/final.def --lef $(MACRO_LEF) \
+	python3 tests/cases/sram_feed/overload_one_sram.py --def $(BUILD)/final.def --lef $(MACRO_LEF) --sized-mw $(SRAM_SIZED_MW) \
 	    $(SIGNOFF_OUT)/ir/VDD.current.csv $(CHECKS_DIR)/sram_feed/VDD.current.csv
 	@if $(SRAM_FEED) $(CHECKS_DIR)/sram_feed/VDD.current.csv > $(CHECKS_DIR)/sram_feed/overload.log; then \
 	    echo "the SRAM feed check passed an overloaded feed"; exit 1; fi
@@ -212,17 +242,23 @@ signoff: gds
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) views-sdc-check || status=1; \
 	$(MAKE) views-sdc-check-fail || status=1; \
+	$(MAKE) gds-times || status=1; \
+	$(MAKE) gds-times-fail || status=1; \
+	$(MAKE) gds-repeat || status=1; \
 	exit $$status
 
-# SEARCH LOOP AND ALLOCATION TERM
+# SEARCH LOOP, ALLOCATION TERM AND SRAM READS
 # The worst paths of the loop on a routed database, LOOP_BUILD being build/rat or build/eco.
-# LOOP_SPEF can name sign-off's own slow-corner extraction in place of the flow's.
+# LOOP_SPEF can name sign-off's own slow-corner extraction in place of the flow's. With LOOP_STAGE
+# set to place or cts and LOOP_SPEF empty, the placed database is timed on placement estimates.
 LOOP_BUILD ?= $(BUILD)
+LOOP_STAGE ?= final
 LOOP_SPEF ?= $(LOOP_BUILD)/final.spef
 LOOP_LOG ?= $(LOOP_BUILD)/loop_paths.log
 
 loop-paths:
-	STAGE_INPUT=$(LOOP_BUILD)/final.odb LOOP_SPEF=$(LOOP_SPEF) \
+	STAGE_INPUT=$(LOOP_BUILD)/$(LOOP_STAGE).odb $(if $(LOOP_SPEF),LOOP_SPEF=$(LOOP_SPEF)) \
+	    $(if $(filter cts,$(LOOP_STAGE)),LOOP_TREE_BUILT=1) \
 	    $(PNR_RUN) -log $(LOOP_LOG) scripts/loop_paths.tcl > /dev/null
 	@grep -A 6 "^LOOP" $(LOOP_LOG)
 
@@ -282,3 +318,4 @@ include mk/bench.mk
 include mk/trace.mk
 include mk/supply.mk
 include mk/views.mk
+include mk/gds.mk

@@ -1,3 +1,18 @@
+# SPEED GRADE
+# The core period belongs to the speed grade that RAT_GRADE names in the environment: 937
+# (937.5 MHz, release 1.0, the default) or 1067 (1066.7 MHz). Shift mode takes it only for the
+# reset and crossing bounds (Implementation plan, "Speed grades").
+set grades {
+    937 {period 1066.667 two_periods 2133.333 decode 373 commit 533 recovery 587}
+    1067 {period 937.5 two_periods 1875 decode 328 commit 469 recovery 516}
+}
+set grade [expr {[info exists ::env(RAT_GRADE)] ? $::env(RAT_GRADE) : 937}]
+if {![dict exists $grades $grade]} {
+    error "RAT_GRADE $grade names no speed grade"
+}
+set core_period [dict get $grades $grade period]
+set core_two_periods [dict get $grades $grade two_periods]
+
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -51,7 +66,7 @@ set_output_delay {*}$apb -min 0 $apb_out
 # hold is dropped because the synchronizer takes any arrival.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
-set_max_delay -ignore_clock_latency 1066.667 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CROSSINGS
@@ -59,7 +74,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # synchronizer, so the receiving clock takes the data two or more of its cycles after it changes.
 # Data into the core is bounded to two core periods, data into the APB side to one, and hold is
 # dropped, which has no meaning between asynchronous clocks.
-set_max_delay -ignore_clock_latency 2133.333 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_two_periods -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1066.667 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

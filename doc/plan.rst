@@ -509,3 +509,60 @@ and branches, the mutant bars are met, and the routed design built from it passe
 r05, and r06 with the ECO buffers kept). From here on, every change to ``rtl/`` gives its reason
 from a report, a review finding or a failing test, and revision B changes the RTL only through
 the patch in ``eco/``.
+
+Speed grades
+------------
+
+The block ships in two speed grades built from the same RTL, constraints and
+scripts. The 937.5 MHz grade is release 1.0. The 1066.7 MHz grade serves the
+SoC derivative that pairs the core cluster with LPDDR5X-8533 memory, whose
+command clock is 8533 MT/s / 8 = 1066.67 MHz (937.5 ps). The core clock stays
+the memory's command clock, so the cluster's memory port still needs no
+crossing. The derivative's core floorplan takes the block unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 937.5 MHz grade
+     - 1066.7 MHz grade
+   * - core period
+     - 1,066.7 ps
+     - 937.5 ps
+   * - decode input and dispatch output
+     - 373 ps
+     - 328 ps
+   * - commit and writeback input
+     - 533 ps
+     - 469 ps
+   * - recovery input
+     - 587 ps
+     - 516 ps
+   * - sign-off power per SRAM
+     - 1.2 mW
+     - 1.37 mW
+   * - loop logic and wire at SS, nominal
+     - about 915 ps
+     - about 790 ps
+   * - port-register skew window
+     - 53 ps
+     - 47 ps
+   * - sign-off levels
+     - ``rat``, ``rat_eco``
+     - ``rat_1067``, ``rat_1067_eco``
+   * - build folders
+     - ``build/rat``, ``build/eco``
+     - ``build/rat_1067``, ``build/eco_1067``
+
+The port budgets are the same fractions of the core period in both grades,
+rounded up, and the SRAM power scales with the clock. APB stays 4 ns at
+100 MHz, and scan shift 10 ns. Setup and hold uncertainty, derates, corners,
+the cell estimate, IR drop, signal layers, the SLVT share, the throughput and
+the die are the same. So are the RTL, the outline (a core of 326.700 by
+65.340 um), pins, SRAM row, power grid and clock-tree structure.
+
+Each mode keeps one SDC for both grades. ``RAT_GRADE`` selects the core period
+and the three core budgets, and the reset and crossing bounds follow the
+period. ``make GRADE=1067`` builds and signs off the faster grade, and the
+plain targets build release 1.0 with its own layout flow.

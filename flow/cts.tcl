@@ -172,7 +172,14 @@ set_propagated_clock [all_clocks]
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_electrical
+if {$::env(ECO_RESERVE_PS) > 0} {
+    source flow/reserve.tcl
+    eco_reserve $::env(ECO_RESERVE_PS) $::env(ECO_LOAD_RESERVE_PS)
+}
 repair_timing -setup -setup_margin 10
+if {$::env(ECO_RESERVE_PS) > 0} {
+    eco_reserve 0 0
+}
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

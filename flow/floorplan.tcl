@@ -25,6 +25,12 @@ set core_height [expr {sqrt($content / $utilization / $aspect)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
 
+# A later speed grade takes the frozen core of release 1.0, whatever its own synthesis gives.
+if {$::env(FROZEN_CORE_UM) ne ""} {
+    lassign $::env(FROZEN_CORE_UM) core_width core_height
+    puts [format "  frozen core %.3f x %.3f um" $core_width $core_height]
+}
+
 # A margin of four rows leaves room for the edge pins outside the rows.
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]

@@ -10,6 +10,24 @@ source flow/scan_stitch.tcl
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # Every switching port meets a buffer of its own, so the outside driver and load see one cell.
 buffer_ports -inputs -outputs
+
+# At the faster grade, timing repair rebuilt cones up to the ports and left dsp_ready and an APB
+# address bit driving logic directly. There the nets between ports and their buffers are held.
+if {$::env(HOLD_PORT_NETS)} {
+    set held 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1 || [$net isDoNotTouch]} continue
+        set master [[[lindex $iterms 0] getInst] getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        $net setDoNotTouch 1
+        incr held
+    }
+    puts "port nets held: $held"
+}
+
 estimate_parasitics -placement
 repair_design
 

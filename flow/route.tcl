@@ -14,7 +14,14 @@ global_route -congestion_report_file $::env(BUILD)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_electrical
+if {$::env(ECO_RESERVE_PS) > 0} {
+    source flow/reserve.tcl
+    eco_reserve $::env(ECO_RESERVE_PS) $::env(ECO_LOAD_RESERVE_PS)
+}
 repair_timing -setup -setup_margin 5
+if {$::env(ECO_RESERVE_PS) > 0} {
+    eco_reserve 0 0
+}
 repair_timing -hold -hold_margin 10
 repair_electrical
 detailed_placement

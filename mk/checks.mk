@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks$(GRADE_SUFFIX)
 SIM_4STATE ?= $(SIM_4STATE_RUN)
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODEL := models/fakeregfile_64x64.v

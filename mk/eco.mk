@@ -1,6 +1,6 @@
 # REVISION B
 # The patches in eco/ apply to copies under build/eco/, so the revision-A sources stay as they are.
-ECO_DIR := build/eco
+ECO_DIR := build/eco$(GRADE_SUFFIX)
 ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/doc.patch
 ECO_THREADS := 6
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
@@ -8,7 +8,7 @@ ECO_BENCH = $(ECO_DIR)/tb/rat_model.sv $(ECO_DIR)/tb/rat_traffic.sv $(ECO_DIR)/t
 BASE_BENCH := tb/rat_model.sv tb/rat_traffic.sv tb/rat_tb.sv
 BENCH_MODELS = $(MACRO_MODEL) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
     $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
-CLOCK_PLUSARG := +period_ns=1.066667
+CLOCK_PLUSARG := +period_ns=$(GRADE_PERIOD_NS)
 # The C++ is compiled without optimization. That cuts a build from about 80 to 30 s, and the
 # twelve runs still take seconds.
 VERILATOR_FLAGS := --binary --timing -j $(ECO_THREADS) --top-module rat_tb -Wno-fatal -Wno-lint -Wno-style \
@@ -23,6 +23,7 @@ eco-patch:
 	mkdir -p $(ECO_DIR)
 	cp -r rtl tb doc design.json $(ECO_DIR)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) < $$patch || exit 1; done
+	python3 scripts/grade_design.py $(ECO_DIR)/design.json $(ECO_DIR)/design.json --period-ns $(GRADE_PERIOD_NS)
 	sed -i -e 's|"rtl/|"$(ECO_DIR)/rtl/|' -e 's|"tb/|"$(ECO_DIR)/tb/|' -e 's|"doc/|"$(ECO_DIR)/doc/|' \
 	    $(ECO_DIR)/design.json
 	@echo "patched copy in $(ECO_DIR)"
@@ -122,9 +123,7 @@ eco-gds:
 	@$(STAGE) eco_gds --stamp $(ECO_DIR)/gds.stamp \
 	    --inputs $(ECO_DIR)/final.def scripts/merge_gds.py $(KIT_ENV) \
 	    --outputs $(ECO_DIR)/final.gds \
-	    -- 'python3 scripts/merge_gds.py $(ECO_DIR)/final.def $(ECO_DIR)/final.gds --top $(DESIGN) \
-	        --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) \
-	        --gds $(CELL_GDS) --allow-empty fakeregfile_64x64 > $(ECO_DIR)/gds.log 2>&1'
+	    -- '$(call gds_merge,$(ECO_DIR)/final.def,$(ECO_DIR)/final.gds) > $(ECO_DIR)/gds.log 2>&1'
 	@tail -1 $(ECO_DIR)/gds.log
 
 # EQUIVALENCE
@@ -140,11 +139,11 @@ eco-equivalence:
 # SIGN-OFF OF REVISION B
 # The same limits, the frozen base, the project's checks on the ECO netlist and the supply wiring
 # against the base.
-ECO_SIGNOFF_OUT := build/signoff/rat_eco
+ECO_SIGNOFF_OUT := build/signoff/rat$(GRADE_SUFFIX)_eco
 
 eco-signoff: eco
 	@status=0; \
-	signoff run signoff/rat_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rat$(GRADE_SUFFIX)_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) supply-wiring || status=1; \
 	$(MAKE) supply-wiring-fail || status=1; \

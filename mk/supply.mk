@@ -2,7 +2,7 @@
 # The power grid is frozen for revision B, but sign-off's frozen table does not cover it, so the
 # special wires and vias of VDD and VSS in both routed DEFs must be equal. The target reads the
 # DEFs as they are and never builds them.
-SUPPLY_DIR := build/supply
+SUPPLY_DIR := build/supply$(GRADE_SUFFIX)
 SUPPLY_BASE_DEF ?= $(BUILD)/final.def
 SUPPLY_ECO_DEF ?= $(ECO_DIR)/final.def
 SUPPLY_WIRING = python3 scripts/supply_wiring.py

@@ -57,7 +57,11 @@ def main():
             print(f"merge: cell {name} is placed nowhere")
         sys.exit(1)
 
-    merged.write(args.output)
+    # Header times are written as zero, so that a rebuild from the same DEF gives the same bytes
+    # and the hand-off's checksums can be reproduced. KLayout writes the clock's time otherwise.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(args.output, save_options)
     print(f"merge: wrote {args.output} with {merged.cells()} cells")
 
 

@@ -7,8 +7,10 @@ from pathlib import Path
 
 MACRO = "fakeregfile_64x64"
 # The macro grid was sized for 6.4 mW per SRAM (Liberty clock-pin energy at 937.5 MHz plus the
-# specification's 1.2 mW) at the typical 0.7 V, over 72 vias a net.
-SIZED_AMPS = 6.4e-3 / 0.7
+# specification's 1.2 mW) at the typical 0.7 V, over 72 vias a net. A faster grade names its own
+# power per SRAM.
+SIZED_MW = 6.4
+SUPPLY_V = 0.7
 SIZED_VIAS = 72
 FEED_LAYERS = {"M4", "M5"}
 
@@ -55,15 +57,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True, help="the SRAM's LEF")
+    parser.add_argument("--sized-mw", type=float, default=SIZED_MW, help="power per SRAM that the feed must carry")
     parser.add_argument("currents", nargs="+", help="segment currents of one supply net each (NET.current.csv)")
     args = parser.parse_args()
 
-    share = SIZED_AMPS / SIZED_VIAS
+    sized_amps = args.sized_mw * 1e-3 / SUPPLY_V
+    share = sized_amps / SIZED_VIAS
     boxes = sram_boxes(args.def_path, macro_size(args.lef))
     if not boxes:
         raise ValueError(f"{args.def_path} places no {MACRO}")
     faults = 0
-    print(f"sized for {SIZED_AMPS * 1e3:.1f} mA per SRAM over {SIZED_VIAS} vias a net, {share * 1e3:.3f} mA per via")
+    print(f"sized for {args.sized_mw:.1f} mW, {sized_amps * 1e3:.1f} mA per SRAM over {SIZED_VIAS} vias a net,"
+          f" {share * 1e3:.3f} mA per via")
     for current_path in args.currents:
         net = Path(current_path).name.split(".")[0]
         for name, currents in sorted(feed_vias(current_path, boxes).items()):

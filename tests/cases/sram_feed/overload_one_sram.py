@@ -10,6 +10,7 @@ import sram_feed  # noqa: E402
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--lef", required=True)
+parser.add_argument("--sized-mw", type=float, default=sram_feed.SIZED_MW)
 parser.add_argument("source")
 parser.add_argument("target")
 args = parser.parse_args()
@@ -17,7 +18,7 @@ args = parser.parse_args()
 boxes = sram_feed.sram_boxes(args.def_path, sram_feed.macro_size(args.lef))
 name = sorted(boxes)[0]
 x0, y0, x1, y1 = boxes[name]
-overload = 2 * sram_feed.SIZED_AMPS / sram_feed.SIZED_VIAS
+overload = 2 * args.sized_mw * 1e-3 / sram_feed.SUPPLY_V / sram_feed.SIZED_VIAS
 changed = 0
 with open(args.source) as source, open(args.target, "w", newline="") as target:
     writer = csv.writer(target)
