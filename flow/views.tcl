@@ -25,6 +25,11 @@ read_sdc $::env(VIEWS_SDC)
 read_spef $::env(STAGE_SPEF)
 
 # VIEWS
+# Options that only the chosen writer knows come from its hook.
+set hook [file join $::env(LAYOUT_HOOKS) views.tcl]
+if {[file exists $hook]} {
+    source $hook
+}
 write_timing_model -library_name rat_$corner $views/rat_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef $views/rat.lef
