@@ -242,6 +242,7 @@ signoff: gds
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) views-sdc-check || status=1; \
 	$(MAKE) views-sdc-check-fail || status=1; \
+	$(MAKE) views-timing-fail || status=1; \
 	$(MAKE) gds-times || status=1; \
 	$(MAKE) gds-times-fail || status=1; \
 	$(MAKE) gds-repeat || status=1; \
@@ -298,6 +299,7 @@ endef
 
 views: gds
 	$(call write_views,$(BUILD))
+	$(MAKE) views-timing VIEW_FOLDERS=$(BUILD)/views
 
 # CI
 ci-flow:

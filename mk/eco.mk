@@ -156,3 +156,4 @@ eco-signoff: eco
 # HAND-OFF VIEWS OF REVISION B
 eco-views: eco-gds
 	$(call write_views,$(ECO_DIR))
+	$(MAKE) views-timing VIEW_FOLDERS=$(ECO_DIR)/views

@@ -52,3 +52,78 @@ views-sdc-check-fail:
 	$(call view_sdc_case,renamed_port,^FAIL .*unmatched: get_ports {dsp_rdy}$$)
 	$(call view_sdc_case,sources_helper,^FAIL .*sources a file: source /opt/signoff/sdc.tcl$$)
 	@echo "the view SDC check failed on the renamed port and on the source line, as it must"
+
+# HAND-OFF TIMING VIEWS
+# Each timing view is timed as one instance in a top with the block's ports, and the views'
+# netlist flat with the views' SPEF and the kit's Liberty of the same corner, both under
+# timing_model.sdc with every port delay at 0. One session writes the flat times and a second
+# times the view and compares. The targets read the views as they are and never build them.
+VIEW_TIMING_DIR := build/view_timing$(GRADE_SUFFIX)
+VIEW_CORNERS := slow fast
+VIEW_TIMING_CASES := tests/cases/view_timing
+VIEW_TIMING = sta -no_splash -exit -threads 4 scripts/view_timing.tcl
+
+.PHONY: views-timing views-timing-fail
+
+# Every folder and corner runs at once, four threads each.
+views-timing:
+	@mkdir -p $(VIEW_TIMING_DIR)
+	@for folder in $(VIEW_FOLDERS); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        work=$(VIEW_TIMING_DIR)/$$(echo $$folder | tr / _)_$$corner; \
+	        rm -rf $$work; mkdir -p $$work; \
+	        [ -d $$folder ] || continue; \
+	        ( VIEWS_DIR=$$folder VIEW_CORNER=$$corner VIEW_TIMING_WORK=$$work VIEW_TIMING_SIDE=flat \
+	            $(VIEW_TIMING) > $$work/flat.log 2>&1 && \
+	          VIEWS_DIR=$$folder VIEW_CORNER=$$corner VIEW_TIMING_WORK=$$work VIEW_TIMING_SIDE=view \
+	            $(VIEW_TIMING) > $$work/view.log 2>&1; \
+	          echo $$? > $$work/exit ) & \
+	    done; \
+	done; \
+	wait
+	@passed=0; failed=0; \
+	for folder in $(VIEW_FOLDERS); do \
+	    if [ ! -d $$folder ]; then \
+	        echo "FAIL $$folder: no such views folder"; failed=$$((failed + 1)); continue; fi; \
+	    for corner in $(VIEW_CORNERS); do \
+	        work=$(VIEW_TIMING_DIR)/$$(echo $$folder | tr / _)_$$corner; \
+	        code=$$(cat $$work/exit 2>/dev/null || echo none); \
+	        log=$$work/view.log; [ -f $$log ] || log=$$work/flat.log; \
+	        echo "$$folder $$corner:"; \
+	        grep "^FAIL" $$log | head -5; \
+	        faults=$$(grep -c "^FAIL" $$log); \
+	        [ $$faults -gt 5 ] && echo "... $$((faults - 5)) more FAIL lines in $$log"; \
+	        grep -E "^(tolerance|VIEW TIMING)" $$log; \
+	        if [ "$$code" = 0 ] && grep -q "^VIEW TIMING PASS" $$log; then \
+	            passed=$$((passed + 1)); \
+	        else \
+	            failed=$$((failed + 1)); \
+	            grep -q "^VIEW TIMING FAIL" $$log || \
+	                echo "FAIL $$folder $$corner: no verdict (exit $$code), see $$log"; \
+	        fi; \
+	    done; \
+	done; \
+	echo "views-timing: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The rise setup table of rcv_valid in a copy of the slow view is 50 ps lower, so the view promises
+# rcv_valid 50 ps more than the flat netlist gives, and the check must name that port.
+VIEW_TIMING_FAIL_FOLDER := $(BUILD)/views
+VIEW_TIMING_FAIL_DIR := $(VIEW_TIMING_DIR)/fail
+
+views-timing-fail:
+	rm -rf $(VIEW_TIMING_FAIL_DIR)
+	mkdir -p $(VIEW_TIMING_FAIL_DIR)
+	python3 $(VIEW_TIMING_CASES)/shift_setup.py $(VIEW_TIMING_FAIL_FOLDER)/rat_slow.lib \
+	    $(VIEW_TIMING_FAIL_DIR)/rat_slow.lib --pin rcv_valid --shift-ps -50
+	@VIEWS_DIR=$(VIEW_TIMING_FAIL_FOLDER) VIEW_CORNER=slow VIEW_TIMING_WORK=$(VIEW_TIMING_FAIL_DIR) \
+	    VIEW_TIMING_SIDE=flat $(VIEW_TIMING) > $(VIEW_TIMING_FAIL_DIR)/flat.log 2>&1 || \
+	    { grep -E "^(FAIL|VIEW TIMING)" $(VIEW_TIMING_FAIL_DIR)/flat.log; exit 1; }
+	@if VIEWS_DIR=$(VIEW_TIMING_FAIL_FOLDER) VIEW_CORNER=slow VIEW_TIMING_WORK=$(VIEW_TIMING_FAIL_DIR) \
+	    VIEW_TIMING_SIDE=view VIEW_LIB=$(VIEW_TIMING_FAIL_DIR)/rat_slow.lib \
+	    $(VIEW_TIMING) > $(VIEW_TIMING_FAIL_DIR)/view.log 2>&1; then \
+	    echo "the view timing check passed $(VIEW_TIMING_FAIL_DIR)/rat_slow.lib"; exit 1; fi
+	@grep -E "^(FAIL rcv_valid:|VIEW TIMING)" $(VIEW_TIMING_FAIL_DIR)/view.log
+	@grep -qE "^FAIL rcv_valid: setup rise: .* \+(49|50)\.[0-9]+ ps optimistic" \
+	    $(VIEW_TIMING_FAIL_DIR)/view.log
+	@echo "the view timing check failed on the shifted setup table of rcv_valid, as it must"
