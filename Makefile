@@ -266,8 +266,9 @@ loop-paths:
 # HAND-OFF VIEWS
 # GDS, abstract, a timing view per corner, netlist, parasitics and the SDC of each mode.
 # Each mode's SDC is resolved in openroad on the routed DEF at the slow corner, as sign-off reads
-# it, so that the views need no sign-off helper. A second session reads the resolved copy, and both
-# sessions must write out the same constraints. The checksums come last.
+# it, so that the views need no sign-off helper and no speed grade. A second session reads the
+# resolved copy without RAT_GRADE, and both sessions must write out the same constraints. The
+# checksums come last.
 VIEW_SDC_RUN = openroad -exit -no_splash -threads $(THREADS)
 
 # write_views BUILD FOLDER: the views of that folder's routed database, in its views/ folder
@@ -282,7 +283,7 @@ define write_views
 	    $(VIEW_SDC_RUN) -log $(1)/views/$$mode.log flow/view_sdc.tcl > /dev/null || exit 1; \
 	    SOURCE_SDC=$(1)/views/$$mode.sdc SDC_AS_READ=$(1)/view_sdc/$$mode.view.sdc \
 	    STAGE_DEF=$(1)/final.def STAGE_SPEF=$(1)/final.spef \
-	    $(VIEW_SDC_RUN) -log $(1)/view_sdc/$$mode.log flow/view_sdc.tcl > /dev/null || exit 1; \
+	    env -u RAT_GRADE $(VIEW_SDC_RUN) -log $(1)/view_sdc/$$mode.log flow/view_sdc.tcl > /dev/null || exit 1; \
 	    diff $(1)/view_sdc/$$mode.source.sdc $(1)/view_sdc/$$mode.view.sdc > $(1)/view_sdc/$$mode.diff || \
 	        { echo "$(1)/views/$$mode.sdc reads otherwise than $$sdc, see $(1)/view_sdc/$$mode.diff"; exit 1; }; \
 	    grep "^VIEW SDC" $(1)/views/$$mode.log; \

@@ -37,9 +37,31 @@ if {[info exists ::env(VIEW_SDC)]} {
     set source_lines [split [string trimright [read $input] \n] \n]
     close $input
 
+    # The speed-grade section is dropped, and the values that it chose for this grade stand in
+    # for its variables, so the copy reads the same without RAT_GRADE.
+    set grade_values {}
+    set in_grade 0
     set resolved {}
     set view_lines {}
     foreach line $source_lines {
+        if {[regexp {^# SPEED GRADE\s*$} $line]} {
+            set in_grade 1
+            continue
+        }
+        if {$in_grade} {
+            if {[string trim $line] eq ""} {
+                set in_grade 0
+                lappend view_lines "# SPEED GRADE"
+                lappend view_lines "# The core period and budgets below are those of speed grade $::grade."
+                lappend view_lines ""
+            } elseif {[regexp {^set\s+(\w+)\s} $line -> name]} {
+                dict set grade_values $name [set ::$name]
+            }
+            continue
+        }
+        dict for {name value} $grade_values {
+            regsub -all "\\\$$name\\M" $line $value line
+        }
         if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
             lappend view_lines "# The clock tree is built, so the clocks are propagated."
             lappend view_lines "set_propagated_clock \[all_clocks\]"
@@ -58,7 +80,7 @@ if {[info exists ::env(VIEW_SDC)]} {
         dict for {name words} $resolved {
             regsub -all "\\{\\*\\}\\\$$name\\M" $line [string map {\\ \\\\ & \\&} $words] line
         }
-        if {![regexp {^\s*#} $line] && [regexp {\m(source|at_mean_arrival|mean_clock_arrival|clock_arrival|clock_tree_built)\M|\{\*\}} $line]} {
+        if {![regexp {^\s*#} $line] && [regexp {\m(source|at_mean_arrival|mean_clock_arrival|clock_arrival|clock_tree_built|env)\M|\{\*\}} $line]} {
             error "$source_sdc: no resolved form for '$line'"
         }
         lappend view_lines $line

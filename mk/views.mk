@@ -6,7 +6,7 @@ VIEW_SDC_DIR := build/view_sdc$(GRADE_SUFFIX)
 VIEW_FOLDERS ?= $(BUILD)/views $(ECO_DIR)/views
 VIEW_SDC_FILES := $(notdir $(SDC_FUNC) $(SDC_SHIFT))
 VIEW_SDC_CASES := tests/cases/view_sdc
-VIEW_SDC_CHECK = sta -no_splash -exit scripts/view_sdc.tcl
+VIEW_SDC_CHECK = env -u RAT_GRADE sta -no_splash -exit scripts/view_sdc.tcl
 
 .PHONY: views-sdc-check views-sdc-check-fail
 
@@ -61,7 +61,7 @@ views-sdc-check-fail:
 VIEW_TIMING_DIR := build/view_timing$(GRADE_SUFFIX)
 VIEW_CORNERS := slow fast
 VIEW_TIMING_CASES := tests/cases/view_timing
-VIEW_TIMING = sta -no_splash -exit -threads 4 scripts/view_timing.tcl
+VIEW_TIMING = env -u RAT_GRADE sta -no_splash -exit -threads 4 scripts/view_timing.tcl
 
 .PHONY: views-timing views-timing-fail
 
