@@ -253,3 +253,28 @@ Later findings
      - ``make loop-paths`` reports the worst paths of both on a routed
        database with its extracted parasitics.
      - run r09, on both revisions
+   * - DR23
+     - A rebuild of release 1.0 from a clean checkout gave the figures of
+       r10 and the same LEF, Liberty, SDC, netlist and SPEF, but a different
+       ``final.gds`` on both revisions, because its library and structure
+       headers carry the time of writing. An integrator who compares a
+       rebuilt GDS with the views' ``SHA256SUMS`` finds a mismatch.
+     - minor
+     - The GDS merge writes every BGNLIB and BGNSTR time as zero.
+     - ``make gds-times`` (every header time of both revisions' GDS),
+       ``make gds-times-fail`` (a GDS written with the clock's time, and a
+       truncated one) and ``make gds-repeat`` (two merges of one DEF compared
+       byte for byte), all in ``make signoff``
+   * - DR24
+     - The Liberty timing views were never compared with flat timing. Timed
+       against flat timing of the views' own netlist and SPEF, release
+       1.0's views missed by up to 16.1 ps of hold and 13.4 ps of setup at
+       SS, all pessimistic, because the layout tool's view writer let the
+       inputs of a gate that carry one signal switch together.
+     - major
+     - The views are written with joint inputs off. ``make views`` ends
+       with a port-by-port comparison of each view with flat timing at its
+       corner, within 3 ps, and the integration notes say that the views'
+       delay arcs carry no derate.
+     - ``make views-timing`` for each revision and grade at both corners,
+       in ``make signoff``, and ``make views-timing-fail``

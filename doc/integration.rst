@@ -27,7 +27,7 @@ Clocks
      - frequency
      - notes
    * - ``clk``
-     - 937.5 MHz functional, 100 MHz in scan shift
+     - 937.5 MHz or 1066.7 MHz functional by grade, 100 MHz in scan shift
      - the core clock; enters at the west edge and is balanced from the middle of the strip
    * - ``pclk``
      - 100 MHz
@@ -55,21 +55,21 @@ Timing budgets
    :header-rows: 1
 
    * - interface
-     - input delay
-     - output delay
-   * - decode (``dec_``)
+     - 937.5 MHz grade
+     - 1066.7 MHz grade
+   * - decode (``dec_``), input
      - 373 ps
+     - 328 ps
+   * - dispatch (``dsp_``), output
      - 373 ps
-   * - dispatch (``dsp_``)
-     - 373 ps
-     - 373 ps
-   * - commit (``cmt_``), writeback (``wb_``)
+     - 328 ps
+   * - commit (``cmt_``), writeback (``wb_``), input
      - 533 ps
-     -
-   * - recovery (``rcv_``)
+     - 469 ps
+   * - recovery (``rcv_``), input
      - 587 ps
-     -
-   * - APB (``apb_``)
+     - 516 ps
+   * - APB (``apb_``), input and output
      - 4 ns
      - 4 ns
 
@@ -110,15 +110,17 @@ back. Every views folder ends with ``SHA256SUMS``, the SHA-256 of each of its fi
      - what it is
      - checked with
    * - ``final.odb``, ``final.gds``
-     - the routed database and the merged GDS
-     - sign-off's DRC (47 windows a draw) and LVS, layout and power checks, on the same DEF
+     - the routed database and the merged GDS, with every header time written as zero
+     - sign-off's DRC (47 windows a draw) and LVS, layout and power checks, on the same DEF;
+       ``make gds-times`` and ``make gds-repeat``
    * - ``rat.lef``
      - abstract for the core floorplan: outline, pins and obstructions up to M7
      - written from the database; both revisions have the same outline and pins
    * - ``rat_slow.lib``, ``rat_fast.lib``
      - timing models at SS and FF, each written in a session with only its own corner loaded,
        from ``timing_model.sdc``
-     - not compared with flat timing here
+     - ``make views-timing``: every port against flat timing of ``rat.v`` and ``final.spef``,
+       within 3 ps
    * - ``rat.v``, ``final.spef``
      - the routed netlist and the flow's extraction of it
      - sign-off's equivalence and gate-level runs take the same netlist; sign-off extracts its own
@@ -144,8 +146,83 @@ Read in a fresh session, the views give a worst setup slack of +42.3 ps for revi
 extraction reads lower. The flow's SPEF, and the timing models written from it, are therefore
 slightly pessimistic for revision B's allocation paths.
 
+The merged GDS depends only on the routed DEF and the kit's LEF and GDS files. GDSII keeps a
+modification and an access time in the library header and in every structure header, and the
+merge writes all of them as zero, so a rebuild from the same checkout gives the same bytes and
+``sha256sum -c SHA256SUMS`` holds for every file. Zero is not a calendar date, and KLayout reads
+such a file without a warning. ``make gds-times`` checks every header time of both revisions'
+GDS, ``make gds-times-fail`` shows it failing on a GDS written with the clock's time and on a
+truncated one, and ``make gds-repeat`` merges one DEF twice and compares the bytes.
+
+Timing views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` ends with ``make views-timing``, which holds each timing view to flat timing of the
+same layout. For each corner, ``scripts/view_timing.tcl`` times the view as the one instance of a
+top with the block's ports, and times ``rat.v`` flat with ``final.spef`` and the kit's and the
+SRAM's Liberty of that corner. Both read ``timing_model.sdc`` with every port delay at 0 against
+its clock and without reference pins, so each figure is a time from the clock edge at the block's
+clock pin. Inputs switch ideally and every output carries the 5 fF of the SDC. For each port and
+edge we compare:
+
+- setup and hold of each data input against its own clock, as the latest and earliest arrival
+  that meets the check
+- clock to output, late and early
+- input to output on the APB read path, late and early
+
+A port with a path in flat timing and no arc in the view fails, and so does the reverse.
+``scan_en`` is held at 0 and ``apb_pwdata[31:4]`` are not read, so neither side times them. For
+``rst_n`` and ``presetn`` the view holds only the clocked setup at their synchronizers, so the
+one-period bounds that ignore clock latency are left out on both sides.
+
+The tolerance is 3 ps. The view is read at its first points for input and clock slew, so only the
+5 fF load falls between two table points, and that interpolation with the writer's own delay
+calculation moved no arc by more than 1.8 ps. 3 ps stays under a third of the 10 ps hold
+uncertainty. ``make views-timing-fail`` shows the check failing on a copy of the slow view whose
+rise setup table of ``rcv_valid`` is 50 ps lower.
+
+The views of release 1.0 as first issued failed this check at both corners on both revisions,
+every miss pessimistic: up to 16.1 ps of hold and 13.4 ps of setup at the decode and writeback
+inputs at SS, and up to 15.2 ps on the APB read path. The layout tool's view writer had let the
+inputs of a gate that carry one signal switch together, where OpenSTA, which sign-off runs,
+switches them one at a time. The views are now written with that off (``tools/README.rst``),
+which changes the Liberty files of release 1.0's views and nothing else in them.
+
+The views' delay arcs (clock to output, input to output) come without the block's derates, while
+their setup and hold arcs include them. The core must therefore put its own 5% cell derates on
+the block's instance, as sign-off asks of every level. Without them the outputs read about 5%
+optimistic, 41 ps at SS on ``dsp_valid[0]``.
+
 What rests on the SRAM's typical-only view is an estimate: the SRAM paths in the timing models,
 which take the 10% derates of the constraints at both corners, and the SRAM power in the IR drop.
+
+Speed grades
+------------
+
+The core clock is the memory's command clock, so the memory that a chip pairs with the cluster
+decides the grade. Both grades have the same outline, pins, SRAM row, power grid and clock-tree
+structure, so one core floorplan takes either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - core clock
+     - grade
+     - views
+   * - LPDDR5X-7500
+     - 937.5 MHz (1,066.7 ps)
+     - 937.5 MHz, release 1.0
+     - ``build/rat/views``, ``build/eco/views``
+   * - LPDDR5X-8533
+     - 1066.7 MHz (937.5 ps)
+     - 1066.7 MHz, release 1.1
+     - ``build/rat_1067/views``, ``build/eco_1067/views``
+
+Each grade's views are written and checked at its own clock only. The port budgets of the faster
+grade are 328 ps for decode and dispatch, 469 ps for commit and writeback and 516 ps for recovery,
+and each SRAM is taken at 1.37 mW in the specification's IR-drop figure. ``make views GRADE=1067``
+and ``make eco-views GRADE=1067`` write the faster grade's views.
 
 Revisions and steppings
 -----------------------

@@ -566,3 +566,37 @@ Each mode keeps one SDC for both grades. ``RAT_GRADE`` selects the core period
 and the three core budgets, and the reset and crossing bounds follow the
 period. ``make GRADE=1067`` builds and signs off the faster grade, and the
 plain targets build release 1.0 with its own layout flow.
+
+Closing the faster grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL placed at 937.5 ps with release 1.0's flow was the starting
+report (run r11). Before setup repair the search loop missed by 65 ps and the
+allocation term by 72 ps, while the SRAM reads kept 69 ps. The repairs after
+the tree and on global routes closed the whole block with the flow's own
+extraction, at 7.6% SLVT, and global routing had no overflow. We therefore
+keep 1.0's floorplan, tree, threshold mix and hold margins, and change three
+things at the faster grade only.
+
+- The core is taken as 1.0's, 326.700 by 65.340 um, rather than recomputed
+  from the grade's synthesis, so that the outline cannot move with it.
+- The nets between ports and their buffers are dont_touch from placement on.
+  The repair had rebuilt cones up to ``dsp_ready`` and ``apb_paddr[2]`` and
+  left them without a port buffer, which sign-off's electrical check fails.
+- Revision B's cone gets room in revision A's setup repairs (``flow/reserve.tcl``).
+  Paths through the ECO buffers are held 80 ps short of the period, which is
+  the plan's 40 ps reserve plus the 41 ps that the new cone cost on the first
+  trial. Other paths from the registers that the new cone reads are held
+  30 ps short, because the cone's extra load slows them, and the cone in front
+  of the buffers is held unchanged so that the ECO can take it out. The
+  limits apply only while setup is repaired.
+
+On the trial layouts this took revision B from +16.6 to +25.3 ps at the flow's
+extraction, with revision A at +28.5 ps and hold at +8.8 ps.
+
+The frozen macro grid carries more at the faster clock. The SRAM clock-pin
+energy scales with the clock, so each SRAM draws about 7.3 mW (10.4 mA at
+0.7 V) against the 6.4 mW that the grid was sized for. The kit gives no
+current-density limit. The sign-off IR check, which adds the grade's 1.37 mW
+per SRAM to the clock-pin energy at 1066.7 MHz, bounds the drop, and the SRAM
+feed check holds every feed to its 72 vias at the grade's current.

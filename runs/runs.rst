@@ -119,3 +119,13 @@ figure.
      - 0
      - 21,347
      - r10_release_1_0.rst
+   * - r11
+     - 2f9a436 and trials
+     - faster grade: trial layouts, revision A and B
+     - +24.0 to +42.0 / +14.2 to +25.3
+     - 0
+     - +8.8 to +9.8
+     - 0
+     - 0
+     - 21,347
+     - r11_grade_trial.rst

@@ -63,6 +63,10 @@ step flow make ci-flow
 finish_step port-traces
 finish_step eco-bench
 
+# The 1066.7 MHz grade: its design description and lock, and its flow to placement.
+step function-1067 sh -c 'make grade-design GRADE=1067 && signoff run signoff/rat_1067.toml --only lock,design --out build/signoff/ci-function-1067 -j 8'
+step flow-1067 make ci-flow GRADE=1067
+
 start_step port-traces-fail make port-traces-fail
 start_step eco-bench-fail make eco-bench-fail ECO_THREADS=3
 step vt-share make vt-share
