@@ -314,6 +314,19 @@ foreach net [$block getNets] {
     }
 }
 
+# The repair legalizes the gates that it sizes, and at the faster grade that moved 51 dont_touch
+# cells of the base by a site or two. There the base cells are locked in place while the new gates
+# are sized, and take their own status again before the threshold swaps. Release 1.0's revision B
+# moved none and is built as it was.
+set base_status {}
+if {$::env(ECO_LOCK_BASE)} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $new_insts [$inst getName]] || [[$inst getMaster] isFiller]} continue
+        dict set base_status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 # Options that only the chosen router knows come from its hook.
 set hook [file join $::env(LAYOUT_HOOKS) eco.tcl]
 if {[file exists $hook]} {
@@ -340,6 +353,10 @@ foreach inst [new_cells $base_names] {
 }
 if {[llength $changed]} {
     incr removed [place_in_fill $changed]
+}
+
+foreach {name status} $base_status {
+    [$block findInst $name] setPlacementStatus $status
 }
 
 # THRESHOLD SWAPS ON THE BASE

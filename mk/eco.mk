@@ -113,7 +113,7 @@ eco-layout:
 	@head -1 $(ECO_DIR)/eco_patch.log
 	@$(STAGE) eco --stamp $(ECO_DIR)/eco.stamp \
 	    --inputs $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_PATCH) flow/eco.tcl $(FLOW_COMMON) \
-	        $(wildcard $(LAYOUT_HOOKS)/eco.tcl) $(LAYOUT_ENV) \
+	        $(wildcard $(LAYOUT_HOOKS)/eco.tcl) $(LAYOUT_ENV) ECO_LOCK_BASE \
 	    --outputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef \
 	    -- 'STAGE_INPUT=$(ECO_BASE)/final.odb ECO_BASE_SPEF=$(ECO_BASE)/final.spef ECO_PATCH=$(ECO_PATCH) \
 	        ECO_OUT=$(ECO_DIR) $(PNR_RUN) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null'
