@@ -129,3 +129,23 @@ figure.
      - 0
      - 21,347
      - r11_grade_trial.rst
+   * - r12
+     - 1a7d6bf, b50b067
+     - release 1.1, 1066.7 MHz, both revisions, PASS
+     - +27.2 / +36.6
+     - 0
+     - +9.0 / +9.0
+     - 0
+     - 0
+     - 21,347
+     - r12_grade_1067.rst
+   * - r13
+     - 53c0efe
+     - release 1.0 rebuilt, both revisions, PASS
+     - +42.9 / +29.5
+     - 0
+     - +9.2 / +9.1
+     - 0
+     - 0
+     - 21,347
+     - r13_release_1_0_repeat.rst
