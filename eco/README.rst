@@ -142,6 +142,13 @@ slot valid bits). No flop is added.
 The stage takes under a minute. The equivalence checker proves the ECO netlist equal to the
 patched RTL, and fails on the revision-A routed netlist against the same RTL.
 
+At the 1066.7 MHz grade (``make eco GRADE=1067``) the same script runs on that grade's routed
+revision A, whose repairs kept room for the cone (``flow/reserve.tcl``). The repair of the new
+gates there legalized around them and moved 51 base cells by a site or two, so at that grade the
+base cells are locked in place while the new gates are sized (``ECO_LOCK_BASE``). The cone has 31
+gates from the same 17 registers, and the ECO added 33 cells and resized 64 of at most 1,152,
+with revision B at +36.6 ps setup and +9.0 ps hold at sign-off (run r12).
+
 Results
 -------
 
