@@ -575,7 +575,7 @@ report (run r11). Before setup repair the search loop missed by 65 ps and the
 allocation term by 72 ps, while the SRAM reads kept 69 ps. The repairs after
 the tree and on global routes closed the whole block with the flow's own
 extraction, at 7.6% SLVT, and global routing had no overflow. We therefore
-keep 1.0's floorplan, tree, threshold mix and hold margins, and change three
+keep 1.0's floorplan, tree, threshold mix and hold margins, and change four
 things at the faster grade only.
 
 - The core is taken as 1.0's, 326.700 by 65.340 um, rather than recomputed
@@ -590,9 +590,14 @@ things at the faster grade only.
   30 ps short, because the cone's extra load slows them, and the cone in front
   of the buffers is held unchanged so that the ECO can take it out. The
   limits apply only while setup is repaired.
+- Revision B's ECO locks the base cells in place while it sizes the new gates.
+  Its repair had legalized around them and moved 51 base cells by a site or
+  two, which the frozen check forbids.
 
-On the trial layouts this took revision B from +16.6 to +25.3 ps at the flow's
-extraction, with revision A at +28.5 ps and hold at +8.8 ps.
+On the trial layouts the reserve took revision B from +16.6 to +25.3 ps at the
+flow's extraction, with revision A at +28.5 ps and hold at +8.8 ps. At sign-off
+(run r12) revision A keeps +27.2 ps and revision B +36.6 ps, with +9.0 ps of
+hold on both, and revision B's allocation paths keep +36.5 ps.
 
 The frozen macro grid carries more at the faster clock. The SRAM clock-pin
 energy scales with the clock, so each SRAM draws about 7.3 mW (10.4 mA at
