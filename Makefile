@@ -97,7 +97,7 @@ floorplan: synth
 	$(call layout_stage,scan_swap,$(BUILD)/grid.odb)
 
 place: floorplan
-	$(call layout_stage,place,$(BUILD)/scan_swap.odb,flow/scan_stitch.tcl)
+	$(call layout_stage,place,$(BUILD)/scan_swap.odb,flow/spares.tcl flow/scan_stitch.tcl)
 
 cts: place
 	$(call layout_stage,cts,$(BUILD)/place.odb,$(wildcard $(LAYOUT_HOOKS)/cts.tcl))
@@ -324,3 +324,5 @@ include mk/trace.mk
 include mk/supply.mk
 include mk/views.mk
 include mk/gds.mk
+include mk/revc.mk
+-include mk/revc_bench.mk

@@ -4,6 +4,9 @@ source flow/setup.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -routability_driven -density 0.60
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
