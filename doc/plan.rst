@@ -605,3 +605,162 @@ energy scales with the clock, so each SRAM draws about 7.3 mW (10.4 mA at
 current-density limit. The sign-off IR check, which adds the grade's 1.37 mW
 per SRAM to the clock-pin energy at 1066.7 MHz, bounds the drop, and the SRAM
 feed check holds every feed to its 72 vias at the grade's current.
+
+Spare cells
+-----------
+
+Release 1.2 puts spare cells into revision A's layout at both grades, so that a
+later stepping can be a change of metal and via masks alone. Revisions A and B
+keep their RTL, synthesis and constraints; the spares come in as a layout stage.
+
+Mix and count
+~~~~~~~~~~~~~
+
+The changes so far give the sizes. Revision B added 33 to 41 gates of 16
+kinds (inverters, AND and OR of two to five inputs, AO and OAI, XOR and XNOR, a
+majority gate and a full adder) and resized 59 to 64 cells. A metal-only change
+can neither add nor resize a cell, nor swap its threshold, since implant and
+diffusion are base layers, so its logic has to be built from the kinds in stock
+at their stock size. Revision C (below) needs about 15 gates of five kinds and
+three flip-flops: inverters, AO22, AND2, NOR2 and OR2, two APB-clock flip-flops
+and one core-clock crossing receiver.
+
+The spares therefore come in modules of one mix, each able to hold a change of
+revision C's size:
+
+- gates: two INVx1 and one INVx3, BUFx2 and BUFx4 (inverters and buffers in two
+  drive strengths), NAND2x1, NOR2x1, two AND2x2, OR2x2, AND3x1, OR3x1, AO21x1,
+  two AO22x1, OAI21x1 and XOR2x1, 17 in all;
+- one TIELOx1, which ties every spare input, and one TIEHIx1 for a change that
+  needs a constant 1;
+- flip-flops: two SDFHx1 on ``clk`` in a core module, three SDFHx1 on ``pclk``
+  in an APB module, three plain DFFHQNx1 on ``clk`` in the handshake module.
+
+There are 28 modules: 23 along the strip, one at the foot of the allocation
+term's gap, two at the APB block and one at the core side of the control
+handshake. They hold 591 cells, 1.0% of the placed cells, and 68.2 um2, 0.32%
+of the core area; 476 of them are gates, enough for a change of revision B's
+gate count in every region of the strip, and twelve times what revision B
+added in all. The margin is deliberate: gate kinds are fixed once the base is
+made, and a change finds only the modules within reach of its registers.
+
+Threshold flavour. Modules within 40 um of the ECO buffers take SLVT, the
+flavour of most of revision B's cone (23 of its 37 gates at 937.5 MHz are SLVT
+or LVT, and its allocation paths keep the least slack of the block); the others
+and every spare flip-flop are RVT. At 937.5 MHz two modules are SLVT. The
+spares count in the SLVT share like any cell.
+
+Places
+~~~~~~
+
+``flow/spares.tcl`` finds every region by query of the globally placed design:
+
+- The SRAM row, from the macros' boxes. Modules stand in two bands, at
+  mid-height between the core's edge and the row on either side, one per
+  column of 25 um, so that they follow the data flow along the strip. A module
+  keeps 8 um from every SRAM, which keeps it out of the 12 um channels that hold
+  the R-stage muxes and out of the SRAM halos.
+- The ECO buffers. No module stands within 32 um in x and 22 um in y of them.
+  Revision B's cone took gates within 24 um and 16 um of the buffers in
+  releases 1.0 and 1.1, each at most 7 um from its target, so its filler runs
+  stay free and its gates land where they did (see Revision C below for the
+  figures).
+- The allocation term's gap: the widest space between SRAMs of the row, with a
+  module at its foot below the ECO keep-out.
+- The APB block: its ``pclk`` registers, split at their median in x, with one
+  APB module at the median of each half, in the nearer band. APB-clock spares
+  stay there, so the ``pclk`` tree does not reach into the core.
+- The core side of the control handshake: the plain core registers of the APB
+  block (``core_limit``, ``core_chicken``, ``core_up``), with the handshake
+  module at their median.
+
+Every register of the search loop and of the allocation term has a module with
+core-clock spares within 45 um (x plus y); the stage stops if one has not. At
+937.5 MHz the farthest is 42.2 um. Port registers keep their clock window:
+spare flip-flops join the leaves that the tree builds around them, and the
+clock window check on the port registers runs on the result.
+
+Connections
+~~~~~~~~~~~
+
+Gate inputs are tied to the module's TIELO and outputs have no load; gates,
+ties and tie nets are dont_touch, so no repair removes or buffers them. Spare
+flip-flops are placed before the tree and connected to their clock's net, so
+the tree balances them and a change that takes one needs no clock edit. They
+are left free of dont_touch, which the tree builder refuses. Core and APB
+spare flip-flops are scan flip-flops with ``SE`` on ``scan_en``; the stitch
+puts the core ones on chains 0 to 7 by place and the APB ones on chain 8. The
+handshake module's flip-flops are plain and on no chain, like the 70 crossing
+receivers, so that a change can take one as the receiver of a held value.
+
+The stage runs after global placement and before the stitch; legalization
+then places the modules' cells among the others. The synthesized netlist is
+unchanged, and revision A's equivalence, port traces, scan shift and reset
+checks run with the spares in. Revision B's ECO leaves every spare as it is:
+its repair holds every base cell dont_touch, and the threshold swaps skip cells
+on clock nets, which every spare flip-flop is.
+
+Revision C
+----------
+
+Revision C adds ``CTRL`` bit 2, ``jump_epochs_off``. In revision B the only
+way to stop jumps and returns from opening epochs is ``serialize``, which also
+serializes every conditional branch; with bit 2 set, jumps and returns open no
+epoch, as in revision A, and conditional branches keep revision B's behaviour.
+The interface note (revision C) gives the register and its handshake. The
+change is a set of patches in ``eco/c/`` on revision B's patched copy, and a
+metal-only ECO on revision B's routed database at each grade.
+
+Logic
+~~~~~
+
+The RTL adds bit 2 to ``CTRL``, its handshake copy and its core copy, reads it
+back, and makes ``jump_allowed`` the AND of the inverted ``serialize`` and
+``jump_epochs_off``. In the netlist that is three flip-flops, each taking its
+input when a condition holds and keeping it otherwise under its domain's
+reset, the read-back term and one AND gate:
+
+- ``ctrl[2]``: load when the APB writes ``CTRL``, data ``apb_pwdata[2]``;
+- ``tx_chicken[2]``: load when the handshake launches, data ``ctrl[2]``;
+- ``core_chicken[2]``: load when the core takes the handshake, data
+  ``tx_chicken[2]``; a crossing receiver like ``core_chicken[1:0]``;
+- ``apb_prdata[2]``: its revision-B value, 0 at ``CTRL``'s address, OR'd with
+  the address match AND ``ctrl[2]``;
+- the two pins of revision B's cone that read the inverted ``serialize`` read
+  the AND of it and the inverted ``core_chicken[2]``.
+
+Each flip-flop's input is AO22 of (load and not-reset, data) and (hold and
+not-reset, its own value), with an inverter for its own value, since the spare
+flip-flops have QN only. ``scripts/revc_patch.py`` finds each existing signal
+that these read (the address match, the write, launch and take terms, the
+resets) by its function: it simulates revision B's netlist on random values of
+every port, register and SRAM output, and takes a net that matches the wanted
+function, or its complement through a spare inverter, again after every other
+variable is drawn anew. It prefers nets wired no higher than M4 and, among
+them, the one whose driver is nearest. The AND for the cone stands by the two
+chicken-bit flip-flops in the handshake module, so that the gate, not a small
+flip-flop, drives the wire to the cone. The result is proved equivalent to
+revision C's RTL (``make revc-equivalence``); the simulation only proposes.
+
+Masks
+~~~~~
+
+The ECO (``flow/metal_eco.tcl``) reads revision B's routed DEF in a session of
+its own, rewires the spares, and turns every net whose pins did not change
+into special wiring with its shapes as they are, so that the router takes it
+as fixed. It then routes the touched nets on M2 to M4 and ``scripts/splice_def.py``
+puts them back into revision B's DEF. No cell is added, removed, moved or
+resized, fill included. A touched net is routed again on its whole length, so
+two nets of the base that ran on M5 and M6 (the inverted ``serialize``, which
+loses the cone's two pins, and the inverted ``CTRL`` address match, which
+gains the read-back term) take those layers with them. Revision C therefore
+changes M1 to M6 and vias V1 to V5, and holds M7 to M9 and V6 to V8 with the
+base layers, which sign-off's frozen check compares with revision B's routed
+DEF. Keeping the old wiring of a touched net and adding only the new branch
+would hold M5 and M6 too; the router could then not reach the net's pins past
+its own held shapes, and that stays open.
+
+The only new crossing is ``tx_chicken[2]`` (a spare APB flip-flop) to
+``core_chicken[2]`` (a spare plain receiver of the handshake module), held
+data qualified by the handshake's synchronized request like the other control
+bits. The levels ``rat_c`` and ``rat_1067_c`` take each grade's locked limits.

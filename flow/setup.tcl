@@ -28,6 +28,8 @@ if {[llength $corners] > 1} {
 set design_input $::env(STAGE_INPUT)
 if {[file extension $design_input] eq ".odb"} {
     read_db $design_input
+} elseif {[file extension $design_input] eq ".def"} {
+    read_def $design_input
 } else {
     read_verilog $design_input
     link_design rat

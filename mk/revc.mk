@@ -23,3 +23,71 @@ revc-patch:
 	sed -i -e 's|"rtl/|"$(REVC_DIR)/rtl/|' -e 's|"tb/|"$(REVC_DIR)/tb/|' -e 's|"doc/|"$(REVC_DIR)/doc/|' \
 	    $(REVC_DIR)/design.json
 	@echo "patched copy in $(REVC_DIR)"
+
+# SYNTHESIS
+# The flow's own synthesis target, on the patched copy and in its own build folder.
+revc-synth: revc-patch
+	$(MAKE) synth BUILD=$(REVC_DIR) THREADS=$(ECO_THREADS) RTL_FILES="$(REVC_RTL)"
+
+# METAL-ONLY ECO ON REVISION B
+# The patch takes spare cells of the revision-A base by the function of the signals it reads. The
+# routing session routes only the nets whose pins change, with every other net held as special
+# wiring, on the layers that METAL_LAYERS names; the routed nets are spliced into revision B's DEF.
+METAL_THREADS := 4
+export METAL_LAYERS := M2-M4
+REVC_PATCH := $(REVC_DIR)/patch.txt
+METAL_ENV := --env TECH_LEF CELL_LEFS MACRO_LEF METAL_LAYERS
+
+.PHONY: revc revc-layout revc-gds revc-equivalence revc-signoff revc-views
+
+revc: eco
+	$(MAKE) revc-patch
+	$(MAKE) revc-synth
+	$(MAKE) revc-layout revc-gds
+
+revc-layout:
+	@$(STAGE) revc_patch --stamp $(REVC_DIR)/revc_patch.stamp \
+	    --inputs $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(BUILD)/spares.txt scripts/revc_patch.py $(KIT_ENV) \
+	    --outputs $(REVC_PATCH) \
+	    -- 'python3 scripts/revc_patch.py $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(BUILD)/spares.txt $(REVC_PATCH) \
+	        --liberty $(SLOW_LIBS) > $(REVC_DIR)/revc_patch.log 2>&1'
+	@sed -n '/^patch:/,$$p' $(REVC_DIR)/revc_patch.log
+	@$(STAGE) metal_route --stamp $(REVC_DIR)/metal_route.stamp \
+	    --inputs $(ECO_DIR)/final.def $(REVC_PATCH) flow/metal_eco.tcl $(METAL_ENV) \
+	    --outputs $(REVC_DIR)/metal_routed.def $(REVC_DIR)/metal_routed.txt \
+	    -- 'METAL_BASE_DEF=$(ECO_DIR)/final.def METAL_PATCH=$(REVC_PATCH) METAL_OUT=$(REVC_DIR) \
+	        $(PNR) -exit -no_splash -no_init -threads $(METAL_THREADS) -log $(REVC_DIR)/metal_route.log flow/metal_eco.tcl > /dev/null'
+	@sed -n '/^STAGE SUMMARY/,$$p' $(REVC_DIR)/metal_route.log
+	@$(STAGE) metal_splice --stamp $(REVC_DIR)/metal_splice.stamp \
+	    --inputs $(ECO_DIR)/final.def $(REVC_DIR)/metal_routed.def $(REVC_DIR)/metal_routed.txt scripts/splice_def.py \
+	    --outputs $(REVC_DIR)/final.def \
+	    -- 'python3 scripts/splice_def.py $(ECO_DIR)/final.def $(REVC_DIR)/metal_routed.def $(REVC_DIR)/metal_routed.txt \
+	        $(REVC_DIR)/final.def > $(REVC_DIR)/metal_splice.log 2>&1'
+	@cat $(REVC_DIR)/metal_splice.log
+	@$(STAGE) metal_finish --stamp $(REVC_DIR)/metal_finish.stamp \
+	    --inputs $(REVC_DIR)/final.def $(REVC_PATCH) flow/metal_finish.tcl $(FLOW_COMMON) $(LAYOUT_ENV) \
+	    --outputs $(REVC_DIR)/final.odb $(REVC_DIR)/final.v $(REVC_DIR)/final.spef \
+	    -- 'STAGE_INPUT=$(REVC_DIR)/final.def METAL_PATCH=$(REVC_PATCH) METAL_OUT=$(REVC_DIR) \
+	        $(PNR_RUN) -log $(REVC_DIR)/metal_finish.log flow/metal_finish.tcl > /dev/null'
+	@$(PNR_SUMMARY) $(REVC_DIR)/metal_finish.log
+
+revc-gds:
+	@$(STAGE) revc_gds --stamp $(REVC_DIR)/gds.stamp \
+	    --inputs $(REVC_DIR)/final.def scripts/merge_gds.py $(KIT_ENV) \
+	    --outputs $(REVC_DIR)/final.gds \
+	    -- '$(call gds_merge,$(REVC_DIR)/final.def,$(REVC_DIR)/final.gds) > $(REVC_DIR)/gds.log 2>&1'
+	@tail -1 $(REVC_DIR)/gds.log
+
+# EQUIVALENCE
+# The metal-only ECO's netlist against revision C's patched RTL, with C's synthesis stages as hints.
+# The spare flops that the patch took are named after their registers in the compared copy.
+revc-equivalence:
+	@$(STAGE) revc_equivalence --stamp $(REVC_DIR)/equivalence.stamp \
+	    --inputs $(REVC_DIR)/final.v $(REVC_DIR)/synth.v $(REVC_PATCH) scripts/pair_registers.py $(REVC_RTL) \
+	        $(EQUIVALENCE_SCRIPT) $(KIT_ENV) \
+	    --outputs $(REVC_DIR)/equivalence/report.json \
+	    -- 'mkdir -p $(REVC_DIR)/paired && python3 scripts/pair_registers.py $(REVC_DIR)/final.v $(REVC_DIR)/synth.v \
+	        $(REVC_PATCH) $(REVC_DIR)/paired/final.v > $(REVC_DIR)/equivalence.log 2>&1 && \
+	        RTL_FILES="$(REVC_RTL)" THREADS=$(ECO_THREADS) $(EQUIVALENCE_RUN) $(REVC_DIR)/paired/final.v $(REVC_DIR)/stages \
+	        $(REVC_DIR)/equivalence >> $(REVC_DIR)/equivalence.log 2>&1'
+	@tail -3 $(REVC_DIR)/equivalence.log
