@@ -242,6 +242,7 @@ signoff: gds
 	$(MAKE) sram-feed || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) revc-signoff || status=1; \
 	$(MAKE) views-sdc-check || status=1; \
 	$(MAKE) views-sdc-check-fail || status=1; \
 	$(MAKE) views-timing-fail || status=1; \

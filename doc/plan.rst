@@ -748,7 +748,7 @@ Masks
 The ECO (``flow/metal_eco.tcl``) reads revision B's routed DEF in a session of
 its own, rewires the spares, and turns every net whose pins did not change
 into special wiring with its shapes as they are, so that the router takes it
-as fixed. It then routes the touched nets on M2 to M4 and ``scripts/splice_def.py``
+as fixed. It then routes the touched nets on M2 to M5 and ``scripts/splice_def.py``
 puts them back into revision B's DEF. No cell is added, removed, moved or
 resized, fill included. A touched net is routed again on its whole length, so
 two nets of the base that ran on M5 and M6 (the inverted ``serialize``, which

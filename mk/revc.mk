@@ -34,8 +34,17 @@ revc-synth: revc-patch
 # routing session routes only the nets whose pins change, with every other net held as special
 # wiring, on the layers that METAL_LAYERS names; the routed nets are spliced into revision B's DEF.
 METAL_THREADS := 4
-export METAL_LAYERS := M2-M4
+export METAL_LAYERS := M2-M5
 REVC_PATCH := $(REVC_DIR)/patch.txt
+# Spares that the patch must not take. At 1066.7 MHz the router left four markers on M2 at the pins
+# of spare_a0_AO22x1_13, shut in by a held wire of the base beside them.
+export REVC_AVOID := $(if $(filter 1067,$(GRADE)),spare_a0_AO22x1_13)
+# How the jump term is built (scripts/revc_patch.py --jump). At 937.5 MHz an AND2 by the chicken-bit
+# flops drives the wire to revision B's cone (+33 ps at the flow's extraction, against +19 ps with an
+# SLVT AND2 by the cone). At 1066.7 MHz the three ways missed: -53 ps (AND2 by the flops), -47 ps
+# (NAND2 and INVx3 there) and -18 ps (SLVT AND2 by the cone, whose input wire the small chicken-bit
+# flop drives); the last stands.
+export REVC_JUMP ?= $(if $(filter 1067,$(GRADE)),and_cone,and)
 METAL_ENV := --env TECH_LEF CELL_LEFS MACRO_LEF METAL_LAYERS
 
 .PHONY: revc revc-layout revc-gds revc-equivalence revc-signoff revc-views
@@ -47,10 +56,10 @@ revc: eco
 
 revc-layout:
 	@$(STAGE) revc_patch --stamp $(REVC_DIR)/revc_patch.stamp \
-	    --inputs $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(BUILD)/spares.txt scripts/revc_patch.py $(KIT_ENV) \
+	    --inputs $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(BUILD)/spares.txt scripts/revc_patch.py $(KIT_ENV) REVC_AVOID REVC_JUMP \
 	    --outputs $(REVC_PATCH) \
 	    -- 'python3 scripts/revc_patch.py $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(BUILD)/spares.txt $(REVC_PATCH) \
-	        --liberty $(SLOW_LIBS) > $(REVC_DIR)/revc_patch.log 2>&1'
+	        --liberty $(SLOW_LIBS) --jump $(REVC_JUMP) --avoid $(REVC_AVOID) > $(REVC_DIR)/revc_patch.log 2>&1'
 	@sed -n '/^patch:/,$$p' $(REVC_DIR)/revc_patch.log
 	@$(STAGE) metal_route --stamp $(REVC_DIR)/metal_route.stamp \
 	    --inputs $(ECO_DIR)/final.def $(REVC_PATCH) flow/metal_eco.tcl $(METAL_ENV) \
@@ -91,3 +100,25 @@ revc-equivalence:
 	        RTL_FILES="$(REVC_RTL)" THREADS=$(ECO_THREADS) $(EQUIVALENCE_RUN) $(REVC_DIR)/paired/final.v $(REVC_DIR)/stages \
 	        $(REVC_DIR)/equivalence >> $(REVC_DIR)/equivalence.log 2>&1'
 	@tail -3 $(REVC_DIR)/equivalence.log
+
+# SIGN-OFF OF REVISION C
+# The grade's limits, the frozen revision B, and the project's checks on the metal-only netlist:
+# equivalence, the supply wiring against revision A's, scan shift, reset values, threshold share
+# and the views.
+REVC_SIGNOFF_OUT := build/signoff/rat$(GRADE_SUFFIX)_c
+
+revc-signoff: revc
+	@status=0; \
+	signoff run signoff/rat$(GRADE_SUFFIX)_c.toml --out $(REVC_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) revc-equivalence || status=1; \
+	$(MAKE) supply-wiring SUPPLY_ECO_DEF=$(REVC_DIR)/final.def || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(REVC_DIR)/final.v CHECKS_DIR=$(REVC_DIR)/checks || status=1; \
+	$(MAKE) reset-xcheck XCHECK_NETLIST=$(REVC_DIR)/final.v RTL_FILES="$(REVC_RTL)" CHECKS_DIR=$(REVC_DIR)/checks || status=1; \
+	$(MAKE) vt-share VT_DESIGN=$(REVC_DIR)/final.def || status=1; \
+	$(MAKE) revc-views || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS OF REVISION C
+revc-views: revc-gds
+	$(call write_views,$(REVC_DIR))
+	$(MAKE) views-timing VIEW_FOLDERS=$(REVC_DIR)/views

@@ -257,6 +257,11 @@ def main():
     parser.add_argument("patch")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jump", choices=["and", "nand_inv", "and_cone"], default="and",
+                        help="how the jump term's AND is built: an AND2 by the chicken-bit flops, a NAND2 and an "
+                             "INVx3 there, or an SLVT AND2 by revision B's cone")
+    parser.add_argument("--avoid", nargs="*", default=[],
+                        help="spare cells not to take, such as one whose pins the router could not reach")
     parser.add_argument("--top-layer", type=int, default=4,
                         help="the highest metal that the ECO routes on; nets wired above it are taken last")
     arguments = parser.parse_args()
@@ -406,7 +411,10 @@ def main():
     read_2 = cells[port_buffers[0]][1]["A"]
 
     # SPARE CHOICE
-    used = set()
+    used = set(arguments.avoid)
+    for name in arguments.avoid:
+        if name not in spares:
+            fail(f"{name}, named to be avoided, is no spare")
     taken = []
 
     def place(name):
@@ -457,8 +465,12 @@ def main():
     def connect(instance, pin, net):
         lines.append(f"connect {instance} {pin} {net}")
 
+    made = {}
+
     def signal(target, near, want_inverted, role, module):
         """A net carrying target, or its complement when want_inverted; an INV spare if needed."""
+        if (target, want_inverted) in made:
+            return made[(target, want_inverted)]
         # A net wired above the ECO's layers would be routed again on its whole length, so an
         # inverter on a net of the other polarity that stays low comes first.
         net = nearest_net(target, near, want_inverted, low_only=True)
@@ -473,9 +485,10 @@ def main():
         if source is None:
             fail(f"no net computes {target}")
         inverter = take("INVx1", near, f"{role}: inverted {target}")
-        new = f"revc_{role}_{target}{'_n' if want_inverted else ''}"
+        new = f"revc_{target}{'_n' if want_inverted else ''}"
         connect(inverter, "A", source)
         connect(inverter, "Y", new)
+        made[(target, want_inverted)] = new
         return new
 
     def term(kind, condition, reset, near, role, module):
@@ -539,13 +552,27 @@ def main():
     connect(port_buffers[0], "A", "revc_read_2")
 
     # Jumps and returns: the cone's ~core_chicken[1] becomes ~core_chicken[1] & ~core_chicken[2].
-    # The gate stands by the two chicken-bit flops, so that it, and not a small flop, drives the
-    # wire to revision B's cone.
-    here = centre([core_flop, register(netlist, "u_apb.core_chicken[1]")])
-    allowed = take("AND2x2", here, "jump_allowed")
-    connect(allowed, "A", chicken_1)
-    connect(allowed, "B", core_q)
-    connect(allowed, "Y", "revc_jump_allowed")
+    # By the chicken-bit flops the gate, and not a small flop, drives the wire to revision B's
+    # cone; by the cone the flops drive the wires and the gate is SLVT.
+    flops = centre([core_flop, register(netlist, "u_apb.core_chicken[1]")])
+    if arguments.jump == "and":
+        allowed = take("AND2x2", flops, "jump_allowed")
+        connect(allowed, "A", chicken_1)
+        connect(allowed, "B", core_q)
+        connect(allowed, "Y", "revc_jump_allowed")
+    elif arguments.jump == "nand_inv":
+        blocked = take("NAND2x1", flops, "jump_allowed, inverted")
+        connect(blocked, "A", chicken_1)
+        connect(blocked, "B", core_q)
+        connect(blocked, "Y", "revc_jump_blocked")
+        driver = take("INVx3", flops, "jump_allowed")
+        connect(driver, "A", "revc_jump_blocked")
+        connect(driver, "Y", "revc_jump_allowed")
+    else:
+        allowed = take("AND2x2", centre([name for name, _ in cone_loads]), "jump_allowed", flavour="SL")
+        connect(allowed, "A", chicken_1)
+        connect(allowed, "B", core_q)
+        connect(allowed, "Y", "revc_jump_allowed")
     for name, pin in cone_loads:
         connect(name, pin, "revc_jump_allowed")
 
