@@ -69,6 +69,9 @@ step flow-1067 make ci-flow GRADE=1067
 
 start_step port-traces-fail make port-traces-fail
 start_step eco-bench-fail make eco-bench-fail ECO_THREADS=3
+# Revision C: its design description and lock, then its bench on its RTL in the background.
+step function-c sh -c 'make revc-patch && signoff run signoff/rat_c.toml --only lock,design --out build/signoff/ci-function-c -j 4'
+start_step revc-bench make revc-bench
 step vt-share make vt-share
 step vt-share-fail make vt-share-fail
 step reset-xcheck make reset-xcheck
@@ -77,6 +80,7 @@ step scan-shift make scan-shift
 step scan-shift-fail make scan-shift-fail
 finish_step port-traces-fail
 finish_step eco-bench-fail
+finish_step revc-bench
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
