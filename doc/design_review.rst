@@ -278,3 +278,77 @@ Later findings
        delay arcs carry no derate.
      - ``make views-timing`` for each revision and grade at both corners,
        in ``make signoff``, and ``make views-timing-fail``
+   * - DR25
+     - Release 1.1's record r12 signed off a revision B that its release
+       command had not built: revision B's stages came from commit b50b067
+       and the release ran at 1a7d6bf.
+     - major
+     - A release is one ``make signoff`` from an empty build folder at one
+       commit; ``make signoff`` builds and signs off revisions A, B and C in
+       turn, and the record names that commit.
+     - the release runs of release 1.2 (not yet run; see the README)
+   * - DR26
+     - Sign-off's DRC has judged 103 to 105 of the 231 windows of each
+       released layout; the rest were never judged.
+     - major
+     - Revision A and revision C of both grades, whose bases go to masks,
+       get further seeded draws, the same seeds on each layout, up to the
+       number of draws that the plan states; windows still not judged are
+       listed in the README.
+     - the draws of run r15 and later (the README lists what has run)
+   * - DR27
+     - The base had no spare cells, so revision B's successor could not be
+       a metal-only change.
+     - major
+     - Spare modules in revision A's layout at both grades (the plan,
+       Spare cells) and revision C as a metal-only ECO on revision B.
+     - runs r14 and r15
+   * - DR28
+     - Full DRC coverage was asked of revision C alone, although spares
+       give revision A a new base at both grades that goes to masks for the
+       A stepping; the draw is not uniform, so drawing until every window is
+       judged has no planned end.
+     - major
+     - As DR26: revision A and C at both grades, the same seeds, a stated
+       number of draws, unjudged windows listed.
+     - the draws of run r15 and later
+   * - DR29
+     - Revision B's bench writes random values to ``CTRL`` and expects
+       ``CTRL`` to read 2 after a write of 0xFFFFFFFE; on revision C bit 2
+       reads back and stops jump epochs, so traces "with bit 2 at 0 over
+       B's full bench" could not be recorded.
+     - major
+     - Revision C's bench is B's with bit 2 in its model and its cases. The
+       trace comparison runs B's bench with every ``CTRL`` write cleared in
+       bit 2 on both revisions, and B's unchanged bench must fail on C.
+     - ``make revc-traces``, ``revc-traces-fail`` and ``revc-bench-fail``
+       at both grades (run r14)
+   * - DR30
+     - The new bit enters the allocation term, which keeps about 29 ps
+       (937.5 MHz) and 36 ps (1066.7 MHz) in revision B, and a metal-only
+       change can neither size a cell nor swap its threshold; a miss would
+       have blocked a release with an empty pending list for every level.
+     - major
+     - A revision-C level that misses after three attempts stands in the
+       pending list with its figure and is released unsigned; the spares by
+       the allocation term take revision B's SLVT flavour.
+     - run r14: at 1066.7 MHz three ways of building the jump term missed
+       (-53, -47 and -18 ps at the flow's extraction)
+   * - DR31
+     - Dense spares around the ECO buffers would take the filler runs that
+       revision B's new gates use and push its cone onto allocation paths.
+     - major
+     - No spare module within 32 um in x and 22 um in y of the ECO buffers.
+     - run r14: revision B's cone gates moved 0.6 um on average (at most
+       8.7 um) at 937.5 MHz and 0.4 um (1.9 um) at 1066.7 MHz against
+       releases 1.0 and 1.1
+   * - DR32
+     - Spare flip-flops that are all scan flip-flops on the core chains
+       would put a spare crossing receiver on a chain, and APB-clock spares
+       near the loop would stretch the APB tree into the core.
+     - major
+     - Core-clock spares on the core chains, APB-clock spares at the APB
+       block on its chain, and three plain core-clock flip-flops off every
+       chain at the handshake; revision C's core copy of bit 2 takes one.
+     - sign-off's crossings check on ``rat_c`` and ``rat_1067_c``, and
+       ``make scan-shift`` on revision C's netlist (run r15)

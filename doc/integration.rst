@@ -239,7 +239,22 @@ Revisions and steppings
    * - B, the layout ECO on revision A (``build/eco``)
      - B stepping, with the front end's return-stack change
      - conditional branches, and indirect jumps and returns while at least two epochs are free
+   * - C, the metal-only ECO on revision B (``build/revc``)
+     - C stepping, on revision B's base masks, for software that wants jump epochs off without
+       serializing branches
+     - as revision B; with ``CTRL`` bit 2 set, conditional branches only
 
-Both revisions have the same outline, pins, macros, power grid and clock tree, so one core
-floorplan takes either. The two abstracts differ only in a few obstruction shapes on the lower
-layers, where revision B's cells stand.
+All three revisions have the same outline, pins, macros, power grid and clock tree, so one core
+floorplan takes any of them. The abstracts differ only in obstruction shapes on the lower
+layers, where revision B's cells stand and revision C's wires run. Revision C keeps revision B's
+base layers and M7 to M9 with their vias: a C stepping needs new masks for M1 to M6 and vias V1
+to V5 only. Software that writes ``CTRL`` must write bit 2 as 0 on revisions A and B, which
+ignore it, unless it reads the revision first.
+
+From release 1.2 revision A carries spare cells (the plan, Spare cells): 28 modules of 17 gates,
+two ties and two or three flip-flops, 591 cells in all, in two bands under and over the SRAM
+row, at the APB block and by the control handshake, none within 32 um by 22 um of the ECO
+buffers. Their gates are tied low and unloaded; their flip-flops are on the trees, the core and
+APB ones on the scan chains. Revision C takes 17 of them at each grade. The spares add a few
+leaf loads to each tree and a few scan flip-flops to each chain (chains 0 to 7 hold 954 or 955
+flip-flops, chain 8 holds 34), so scan patterns of release 1.1 do not fit release 1.2.

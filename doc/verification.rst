@@ -498,3 +498,51 @@ runs both on every landing.
   decide it within its time, so it stays listed as a survivor rather than as proved equivalent.
   Only the reset value of column 0, the epoch that is open after reset, can be observed, and
   mutants there are caught.
+
+Revision C
+----------
+
+Revision C's bench is revision B's with ``CTRL`` bit 2 (``jump_epochs_off``) in its model and
+its cases, applied by ``eco/c/bench.patch`` after revision B's bench patch. The model stores,
+reads back, sends and takes bit 2 like the other control bits, keeps it across a core reset and
+clears it on an APB reset, and while the core copy is 1 a jump or return opens no epoch. The
+scoreboard fails a jump or return that opens an epoch while every recent ``CTRL`` value had bit
+2 set. The directed cases stand inside the twelve runs:
+
+- ``apb``: ``CTRL`` reads 6 after a write of 0xFFFFFFFE and 5 after 5; writes of 0xFFFFFFFC and
+  8, and a write of bit 2 while a handshake is in flight.
+- ``limit``: the ``CTRL`` sweep covers 0 to 7; bit 2 set at every limit from 3 to 8 and cleared
+  in mid-traffic; bit 2 with ``serialize``, each set and cleared while the other stays.
+- ``recovery``: three jump flushes with bit 2 set.
+- ``core_reset``: bit 2 kept across a core reset, a 0 written during one, and eight ``CTRL``
+  writes whose setup phase is the first APB cycle after ``rst_n`` rises.
+- ``apb_reset``: bit 2 set before an APB reset reads 0 after it; every fourth round writes bit 2
+  in the first APB cycle after the reset.
+
+Each new case ends with a count that fails its run if the case never happened.
+
+Targets (``mk/revc_bench.mk``), each at both grades:
+
+- ``make revc-bench``: C's bench on C's RTL, twelve runs.
+- ``make revc-bench-fail``: B's unchanged bench fails on C's RTL at the first read of ``CTRL``
+  that returns bit 2 (``apb_prdata expected 00000002 got 00000006``); C's bench fails on B's RTL
+  in ``apb`` and in ``limit``, where a return opens an epoch with bit 2 set; the scoreboard alone
+  fails on a copy of C's RTL whose jump rule ignores bit 2; and each coverage count fails on a
+  copy of the bench that leaves its case out.
+- ``make revc-traces``: B's bench with every ``CTRL`` write cleared in bit 2
+  (``tests/cases/revc/ctrl_bit2_cleared.sed``) records every output port on B's RTL and on C's,
+  and the twelve runs compare equal (at 937.5 MHz 105,131 ``clk`` and 11,207 ``pclk`` cycles).
+  ``make revc-traces-fail`` shows the comparison failing on C's RTL with a one-line defect that
+  shows with bit 2 at 0 (the jump rule reading bit 0).
+- ``make revc-mutants``: thirteen mutants of the change (bit 2 not stored, stored from bit 3,
+  not read back, set by the APB reset, not sent, not taken, dropped after a core reset, the rule
+  ignoring bit 2, inverted, ignored in slot 0, bit 2 serializing branches, throttling, holding
+  jump groups); all are caught. A mutant that sets the core copy to 1 at reset was tried and is
+  not in the set: the core takes every control bit in its first handshake before it renames, so
+  no port shows it.
+
+Not checked: the scoreboard judges only jumps renamed more than about 100 ns after a ``CTRL``
+change and leaves the exact cycle to the model; the random runs set bit 2 only through
+background writes; the check that the eight post-reset writes start in the first APB cycle has
+not been seen failing on a bad input; C's own bench is not compared with B's; no four-state run
+of C's bench was made.

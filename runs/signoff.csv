@@ -2,19 +2,19 @@ name,figure,value
 rat,bench_ops_per_cycle,2
 rat,bench_workload_end_ns,2423
 rat,bench_workload_start_ns,291
-rat,cell_area_um2,7919.51
+rat,cell_area_um2,7980.83
 rat,core_area_um2,21346.6
 rat,die_area_um2,22198
 rat,excepted_endpoints,280
 rat,exceptions,14
-rat,hold_slack_ns,0.00924
+rat,hold_slack_ns,0.00855
 rat,max_delays_ns,3.2
 rat,period_ns,1.06667
-rat,power_mw,124.061
-rat,setup_slack_ns,0.042907
+rat,power_mw,124.147
+rat,setup_slack_ns,0.03834
 rat,synth_cells,47603
-rat,timed_endpoints,36002
-rat,wire_length_um,570892
+rat,timed_endpoints,36114
+rat,wire_length_um,570220
 rat_1067,bench_ops_per_cycle,2
 rat_1067,bench_workload_end_ns,2141
 rat_1067,bench_workload_start_ns,265
