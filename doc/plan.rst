@@ -764,3 +764,17 @@ The only new crossing is ``tx_chicken[2]`` (a spare APB flip-flop) to
 ``core_chicken[2]`` (a spare plain receiver of the handshake module), held
 data qualified by the handshake's synchronized request like the other control
 bits. The levels ``rat_c`` and ``rat_1067_c`` take each grade's locked limits.
+
+DRC coverage
+~~~~~~~~~~~~
+
+Each sign-off run's DRC judges 47 of the die's 231 windows, drawn by the run's seed, and the
+release draws of releases 1.0 and 1.1 with seeds 2 and 3 judged 103 to 105 windows of each
+layout. Revision A and revision C of both grades have bases or masks that go to manufacture, so
+each of these four layouts gets twelve further draws, seeds 2 to 13, besides the draw of its own
+release run: ``signoff run signoff/NAME.toml --only drc --seed N``, the same seeds on each
+layout, run in the background beside other work. Thirteen draws of 47 windows leave about a
+twentieth of the windows unjudged if the draws were uniform, which they are not. The draws stop
+at seed 13 even if windows remain; ``scripts/drc_windows.py`` counts the windows that the
+recorded draws judged, and the README lists the windows that none judged. Revision B keeps its
+release draw and seeds 2 and 3.
