@@ -327,3 +327,4 @@ include mk/views.mk
 include mk/gds.mk
 include mk/revc.mk
 -include mk/revc_bench.mk
+include mk/drc.mk

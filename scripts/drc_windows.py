@@ -58,6 +58,8 @@ def main():
         listed = " ".join(f"{column},{row}" for column, row in sorted(cells))
         print(f"{folder}: {len(cells)} windows: {listed}")
     print(f"distinct windows: {len(union)} of {columns * rows} ({columns} x {rows})")
+    missing = [(column, row) for row in range(rows) for column in range(columns) if (column, row) not in union]
+    print(f"not judged: {len(missing)}: " + " ".join(f"{column},{row}" for column, row in missing))
 
 
 if __name__ == "__main__":
