@@ -737,10 +737,28 @@ resets) by its function: it simulates revision B's netlist on random values of
 every port, register and SRAM output, and takes a net that matches the wanted
 function, or its complement through a spare inverter, again after every other
 variable is drawn anew. It prefers nets wired no higher than M4 and, among
-them, the one whose driver is nearest. The AND for the cone stands by the two
-chicken-bit flip-flops in the handshake module, so that the gate, not a small
-flip-flop, drives the wire to the cone. The result is proved equivalent to
-revision C's RTL (``make revc-equivalence``); the simulation only proposes.
+them, the one whose driver is nearest. The result is proved equivalent to
+revision C's RTL (``make revc-equivalence``); the simulation only proposes. A
+first patch took a reset net that matched on every run while the SRAM outputs
+stood at 0, and the proof stayed open until the SRAM outputs became free
+variables of the simulation too.
+
+The AND for the cone is the one gate on a critical path. Revision B's path from
+the ``serialize`` flip-flop through the cone keeps +37.4 ps at 1066.7 MHz (flow
+extraction), and the gate and its wire cost more than that:
+
+- at 937.5 MHz an AND2 by the two chicken-bit flip-flops, in the handshake
+  module, drives the wire to the cone, so that the gate and not a small
+  flip-flop drives it (+33.0 ps for the whole block, against +18.7 ps with an
+  SLVT AND2 by the cone);
+- at 1066.7 MHz, with the touched nets routed on M2 to M5, the AND2 by the
+  flip-flops missed by 53.1 ps, a NAND2 and an INVx3 there by 47.1 ps, and an
+  SLVT AND2 by the cone by 18.2 ps, where the ``serialize`` flip-flop's wire to
+  the gate carried 13.6 fF against 9.8 fF in revision B, whose wire had run on
+  M5 and M6;
+- routed on M2 to M6, which revision C changes anyway, the SLVT AND2 by the
+  cone (in module ``c04h``) gives +12.0 ps at the flow's extraction, and
+  stands.
 
 Masks
 ~~~~~
@@ -748,17 +766,19 @@ Masks
 The ECO (``flow/metal_eco.tcl``) reads revision B's routed DEF in a session of
 its own, rewires the spares, and turns every net whose pins did not change
 into special wiring with its shapes as they are, so that the router takes it
-as fixed. It then routes the touched nets on M2 to M5 and ``scripts/splice_def.py``
+as fixed. It then routes the touched nets on M2 to M6 and ``scripts/splice_def.py``
 puts them back into revision B's DEF. No cell is added, removed, moved or
 resized, fill included. A touched net is routed again on its whole length, so
-two nets of the base that ran on M5 and M6 (the inverted ``serialize``, which
-loses the cone's two pins, and the inverted ``CTRL`` address match, which
-gains the read-back term) take those layers with them. Revision C therefore
-changes M1 to M6 and vias V1 to V5, and holds M7 to M9 and V6 to V8 with the
-base layers, which sign-off's frozen check compares with revision B's routed
-DEF. Keeping the old wiring of a touched net and adding only the new branch
-would hold M5 and M6 too; the router could then not reach the net's pins past
-its own held shapes, and that stays open.
+the nets of the base that ran on M5 and M6 (at 937.5 MHz the inverted
+``serialize``, which loses the cone's two pins, and the inverted ``CTRL``
+address match, which gains the read-back term) take those layers with them.
+Revision C therefore changes M1 to M6 and vias V1 to V5, and holds M7 to M9
+and V6 to V8 with the base layers, which sign-off's frozen check compares with
+revision B's routed DEF. M7 carries the longest signal and clock-tree wires,
+which no touched net used, and M8 and M9 carry no wiring in this block. Keeping the
+old wiring of a touched net and adding only the new branch would hold M5 and
+M6 as well; the router then found no way to the net's pins past its own held
+shapes, and that stays open.
 
 The only new crossing is ``tx_chicken[2]`` (a spare APB flip-flop) to
 ``core_chicken[2]`` (a spare plain receiver of the handshake module), held

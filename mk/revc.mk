@@ -34,16 +34,17 @@ revc-synth: revc-patch
 # routing session routes only the nets whose pins change, with every other net held as special
 # wiring, on the layers that METAL_LAYERS names; the routed nets are spliced into revision B's DEF.
 METAL_THREADS := 4
-export METAL_LAYERS := M2-M5
+export METAL_LAYERS := M2-M6
 REVC_PATCH := $(REVC_DIR)/patch.txt
 # Spares that the patch must not take. At 1066.7 MHz the router left four markers on M2 at the pins
 # of spare_a0_AO22x1_13, shut in by a held wire of the base beside them.
 export REVC_AVOID := $(if $(filter 1067,$(GRADE)),spare_a0_AO22x1_13)
 # How the jump term is built (scripts/revc_patch.py --jump). At 937.5 MHz an AND2 by the chicken-bit
 # flops drives the wire to revision B's cone (+33 ps at the flow's extraction, against +19 ps with an
-# SLVT AND2 by the cone). At 1066.7 MHz the three ways missed: -53 ps (AND2 by the flops), -47 ps
-# (NAND2 and INVx3 there) and -18 ps (SLVT AND2 by the cone, whose input wire the small chicken-bit
-# flop drives); the last stands.
+# SLVT AND2 by the cone). At 1066.7 MHz, routed on M2 to M5, three ways missed: -53 ps (AND2 by the
+# flops), -47 ps (NAND2 and INVx3 there) and -18 ps (SLVT AND2 by the cone, whose input wire the
+# small chicken-bit flop drives). That wire had run on M5 and M6 in revision B; routed on M2 to M6,
+# which revision C changes anyway, the SLVT AND2 by the cone gives +12 ps.
 export REVC_JUMP ?= $(if $(filter 1067,$(GRADE)),and_cone,and)
 METAL_ENV := --env TECH_LEF CELL_LEFS MACRO_LEF METAL_LAYERS
 

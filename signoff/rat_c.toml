@@ -85,7 +85,7 @@ output_ns = [0.0, 0.373]
 start = "build/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
-reason = "revision C takes spare cells of the base and rewires them: cells, fill and the masks of the layers named here stay as in revision B, and only the nets whose pins changed are routed again, on M2 to M5, two of them having run on M6 before"
+reason = "revision C takes spare cells of the base and rewires them: cells, fill and the masks of the layers named here stay as in revision B, and only the nets whose pins changed are routed again, on M2 to M6"
 
 # No cell may be added, removed, moved or resized.
 [[goal]]
