@@ -199,3 +199,52 @@ that the change does not touch. ``rat_epoch_ctrl`` alone grows from 423
 to 435 cells when mapped for area, and from 453 to 523 cells against a 1,067 ps clock. The
 layout ECO must therefore copy only the changed cones and never take the resynthesized
 netlist whole.
+
+Revision C
+----------
+
+Revision C adds ``CTRL`` bit 2, ``jump_epochs_off``: while it is 1 in the core, jumps and
+returns open no epoch, as in revision A, and conditional branches keep revision B's rule with
+``serialize`` at its own value. With bit 2 at 0 revision C is revision B at every port. Its
+patches in ``eco/c/`` (RTL, bench and interface text) apply after revision B's, to copies under
+``build/revc/``. The layout is a metal-only ECO on revision B's routed DEF: it takes spare cells
+that revision A placed (the plan, Spare cells) and adds, removes, moves and resizes none.
+
+The targets are in ``mk/revc.mk`` and ``mk/revc_bench.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``revc-patch``
+     - the patched copy in ``build/revc/``, with revision B's patches and then revision C's
+   * - ``revc-bench``, ``revc-bench-fail``, ``revc-traces``, ``revc-traces-fail``, ``revc-mutants``
+     - revision C's bench and its checks (the verification notes, Revision C)
+   * - ``revc-synth``
+     - the flow's synthesis of the patched copy, the reference for equivalence and sign-off
+   * - ``revc``
+     - revision B (``eco``), then the patch, the routing session, the splice, the finish
+       session and the GDS, into ``build/revc/final.{def,odb,v,spef,gds}``
+   * - ``revc-equivalence``
+     - the metal-only netlist against revision C's RTL, the taken spare flip-flops named after
+       their registers in the compared copy
+   * - ``revc-signoff``
+     - sign-off of ``rat_c`` (``rat_1067_c`` at the faster grade), the equivalence, the supply
+       wiring against revision A's, scan shift, reset values, SLVT share and the views
+
+The patch (``scripts/revc_patch.py``) has three flip-flops, each an AO22 of its load term and
+its hold term under its domain's reset, the read-back term in front of ``apb_prdata[2]``'s
+port buffer, and the AND that revision B's cone now reads in place of the inverted
+``serialize``. It finds every existing signal it reads by simulating revision B's netlist, so
+the same script serves both grades; the proof then decides. ``flow/metal_eco.tcl`` rewires the
+spares in a routing session of its own, holds every other net as special wiring and routes the
+touched nets on M2 to M6; ``scripts/splice_def.py`` puts those nets back into revision B's DEF
+and changes nothing else; ``flow/metal_finish.tcl`` checks the result and writes the database,
+netlist and extraction. Revision C changes M1 to M6 and V1 to V5; sign-off's frozen check holds
+the base layers, M7 to M9 and V6 to V8 against revision B's routed DEF, and a goal bars any
+added, removed, moved or resized cell.
+
+At 937.5 MHz the patch takes 17 spares and routes 33 nets; at 1066.7 MHz 16 spares and 34 nets,
+with the AND by revision B's cone in an SLVT module. Run r14 gives the flow's figures and the
+attempts at the faster grade, and r15 sign-off's.
