@@ -90,7 +90,7 @@ The routing session held 58,462 nets (1,501,117 shapes) as special wiring and ro
 (34 at 1066.7 MHz) with no marker; the spliced DEF had no marker in the finish session's DRC.
 Both grades change M1 to M6 and V1 to V5 and hold M7 to M9 and V6 to V8 with every cell.
 
-The first proof at 937.5 MHz stayed open for 705 s (eqcheck: no relation for
+The first proof at 937.5 MHz stayed open for 705 s (the equivalence checker found no relation for
 ``core_chicken[2]``): the patch had taken a "core reset" net that matched only while every SRAM
 output was 0. With the SRAM outputs as free variables the patch took another net, and the
 netlist was proved equivalent to revision C's RTL in 67 s. Both grades are proved equivalent.
