@@ -18,19 +18,19 @@ rat,wire_length_um,570220
 rat_1067,bench_ops_per_cycle,2
 rat_1067,bench_workload_end_ns,2141
 rat_1067,bench_workload_start_ns,265
-rat_1067,cell_area_um2,7978.72
+rat_1067,cell_area_um2,8041.88
 rat_1067,core_area_um2,21346.6
 rat_1067,die_area_um2,22198
 rat_1067,excepted_endpoints,280
 rat_1067,exceptions,14
-rat_1067,hold_slack_ns,0.00898
+rat_1067,hold_slack_ns,0.008117
 rat_1067,max_delays_ns,2.8125
 rat_1067,period_ns,0.9375
-rat_1067,power_mw,140.85
-rat_1067,setup_slack_ns,0.027242
+rat_1067,power_mw,140.772
+rat_1067,setup_slack_ns,0.018482
 rat_1067,synth_cells,47773
-rat_1067,timed_endpoints,36002
-rat_1067,wire_length_um,550672
+rat_1067,timed_endpoints,36114
+rat_1067,wire_length_um,553592
 rat_1067_eco,bench_ops_per_cycle,2
 rat_1067_eco,bench_workload_end_ns,2141
 rat_1067_eco,bench_workload_start_ns,265
@@ -51,17 +51,17 @@ rat_1067_eco,wire_length_um,551098
 rat_eco,bench_ops_per_cycle,2
 rat_eco,bench_workload_end_ns,2423
 rat_eco,bench_workload_start_ns,291
-rat_eco,cell_area_um2,7923.28
+rat_eco,cell_area_um2,7984.56
 rat_eco,core_area_um2,21346.6
 rat_eco,die_area_um2,22198
-rat_eco,eco_changed_cells,100
+rat_eco,eco_changed_cells,79
 rat_eco,excepted_endpoints,280
 rat_eco,exceptions,14
-rat_eco,hold_slack_ns,0.009053
+rat_eco,hold_slack_ns,0.00855
 rat_eco,max_delays_ns,3.2
 rat_eco,period_ns,1.06667
-rat_eco,power_mw,124.066
-rat_eco,setup_slack_ns,0.029487
+rat_eco,power_mw,124.151
+rat_eco,setup_slack_ns,0.038342
 rat_eco,synth_cells,48628
-rat_eco,timed_endpoints,36002
-rat_eco,wire_length_um,571365
+rat_eco,timed_endpoints,36114
+rat_eco,wire_length_um,570713
