@@ -21,6 +21,8 @@ import sys
 from collections import defaultdict
 
 PATTERNS = 4096
+# A new wire longer than this from a spare gate gets a spare BUFx4 to drive it.
+LONG_WIRE_UM = 40.0
 MASK = (1 << PATTERNS) - 1
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;\s*$", re.S)
@@ -262,8 +264,9 @@ def main():
                              "INVx3 there, or an SLVT AND2 by revision B's cone")
     parser.add_argument("--avoid", nargs="*", default=[],
                         help="spare cells not to take, such as one whose pins the router could not reach")
-    parser.add_argument("--top-layer", type=int, default=4,
-                        help="the highest metal that the ECO routes on; nets wired above it are taken last")
+    parser.add_argument("--top-layer", type=int, default=6,
+                        help="the highest metal that the ECO routes on; a net wired above it is never touched, "
+                             "since its route would change a held layer")
     arguments = parser.parse_args()
 
     liberty = read_liberty(arguments.liberty)
@@ -336,6 +339,31 @@ def main():
                     values[net] = macro_pins[(name, pin)]
         return netlist.simulate(values)
 
+    def support(net):
+        """The ports, registers and macros that a net's combinational fan-in reads."""
+        found_support = set()
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            source = netlist.driver.get(current)
+            if source is None:
+                if current in netlist.ports:
+                    found_support.add(current)
+                continue
+            name = source[0]
+            if name in netlist.state:
+                found_support.add(name)
+                continue
+            master, pins = cells[name]
+            for pin in liberty[master][1]:
+                if pins.get(pin):
+                    stack.append(pins[pin])
+        return found_support
+
     base_ports = port_words({})
     base_registers = register_words({})
     base_values = run(base_ports, base_registers)
@@ -392,6 +420,10 @@ def main():
         second_ports = port_words({name: base_ports[name] for name in keep_ports})
         second_values = run(second_ports, second_registers)
         confirmed = [(net, inverted) for net, inverted in candidates if second_values.get(net) == base_values[net]]
+        # A net that also reads anything outside the target's registers and ports can differ in a
+        # case too rare for the random values, so its structural support must lie inside them.
+        allowed = set(keep_registers) | set(keep_ports)
+        confirmed = [(net, inverted) for net, inverted in confirmed if support(net) <= allowed]
         found[target] = confirmed
         print(f"{target}: {len(confirmed)} nets ({sum(1 for _, inverted in confirmed if not inverted)} true, "
               f"{sum(1 for _, inverted in confirmed if inverted)} inverted)"
@@ -445,20 +477,24 @@ def main():
         taken.append((best[1], role, best[0]))
         return best[1]
 
-    def nearest_net(target, near, inverted, low_only=False):
-        options = [net for net, flipped in found[target] if flipped == inverted]
-        if low_only:
-            options = [net for net in options if net not in high_nets]
+    def nearest_net(target, near, inverted):
+        options = [net for net, flipped in found[target] if flipped == inverted and net not in high_nets]
         if not options:
             return None
 
-        def distance(net):
-            source = netlist.driver.get(net)
-            if source is None:
-                return 0.0 if net in ports else 1e9
-            x, y = place(source[0])
-            return abs(x - near[0]) + abs(y - near[1])
-        return min(options, key=lambda net: (net in high_nets, distance(net)))
+        # A port's own net would leave the port without its buffer, so only nets driven by a
+        # cell count.
+        options = [net for net in options if net not in ports and net in netlist.driver]
+        if not options:
+            return None
+
+        # The new pin joins the net where it already runs: the length of the new branch is the
+        # distance to the nearest cell on the net, so that no small driver takes a long wire.
+        def branch(net):
+            names = [netlist.driver[net][0]] + [name for name, _ in netlist.loads[net]]
+            return min(abs(place(name)[0] - near[0]) + abs(place(name)[1] - near[1])
+                       for name in names if name in places)
+        return min(options, key=branch)
 
     lines = []
 
@@ -471,17 +507,10 @@ def main():
         """A net carrying target, or its complement when want_inverted; an INV spare if needed."""
         if (target, want_inverted) in made:
             return made[(target, want_inverted)]
-        # A net wired above the ECO's layers would be routed again on its whole length, so an
-        # inverter on a net of the other polarity that stays low comes first.
-        net = nearest_net(target, near, want_inverted, low_only=True)
+        net = nearest_net(target, near, want_inverted)
         if net is not None:
             return net
-        source = nearest_net(target, near, not want_inverted, low_only=True)
-        if source is None:
-            net = nearest_net(target, near, want_inverted)
-            if net is not None:
-                return net
-            source = nearest_net(target, near, not want_inverted)
+        source = nearest_net(target, near, not want_inverted)
         if source is None:
             fail(f"no net computes {target}")
         inverter = take("INVx1", near, f"{role}: inverted {target}")
@@ -494,8 +523,8 @@ def main():
     def term(kind, condition, reset, near, role, module):
         """The load (condition & reset_n) or hold (~condition & reset_n) term of a register."""
         name = f"{condition}_{kind}"
-        if nearest_net(name, near, False, low_only=True) is not None:
-            return nearest_net(name, near, False, low_only=True)
+        if nearest_net(name, near, False) is not None:
+            return nearest_net(name, near, False)
         gate = take("AND2x2", near, f"{role}: {kind} term")
         connect(gate, "A", signal({"ctrl": "ctrl_write"}.get(condition, condition), near, kind == "hold", role, module))
         connect(gate, "B", signal(reset, near, False, role, module))
@@ -539,13 +568,23 @@ def main():
     tx_2 = held_register(tx_flop, tx_q, "launch", "apb_reset_n", ctrl_2, "tx_2", module)
     held_register(core_flop, core_q, "take", "core_reset_n", tx_2, "core_2", core_module)
 
-    # Read-back: apb_prdata[2] = old | (ctrl_hit & ctrl_2), where the old term is 0 at CTRL.
-    here = place(port_buffers[0])
+    # Read-back: apb_prdata[2] = old | (ctrl_hit & ctrl_2), where the old term is 0 at CTRL. The
+    # term stands by the CTRL flop, whose small QN must not take a long wire, and the OR by the
+    # port's buffer; a BUFx4 drives the wire between them when it is long.
+    here = place(ctrl_flop)
     read_term = take("NOR2x1", here, "CTRL bit 2 read")
     connect(read_term, "A", signal("ctrl_hit", here, True, "read", module))
     connect(read_term, "B", ctrl_q)
-    connect(read_term, "Y", "revc_read_ctrl_2")
-    read_or = take("OR2x2", here, "apb_prdata[2]")
+    port_place = place(port_buffers[0])
+    read_or = take("OR2x2", port_place, "apb_prdata[2]")
+    term_place, or_place = place(read_term), place(read_or)
+    if abs(term_place[0] - or_place[0]) + abs(term_place[1] - or_place[1]) > LONG_WIRE_UM:
+        connect(read_term, "Y", "revc_read_ctrl_2_local")
+        driver = take("BUFx4", term_place, "CTRL bit 2 read, wire to the port")
+        connect(driver, "A", "revc_read_ctrl_2_local")
+        connect(driver, "Y", "revc_read_ctrl_2")
+    else:
+        connect(read_term, "Y", "revc_read_ctrl_2")
     connect(read_or, "A", read_2)
     connect(read_or, "B", "revc_read_ctrl_2")
     connect(read_or, "Y", "revc_read_2")
