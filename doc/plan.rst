@@ -736,12 +736,19 @@ that these read (the address match, the write, launch and take terms, the
 resets) by its function: it simulates revision B's netlist on random values of
 every port, register and SRAM output, and takes a net that matches the wanted
 function, or its complement through a spare inverter, again after every other
-variable is drawn anew. It prefers nets wired no higher than M4 and, among
-them, the one whose driver is nearest. The result is proved equivalent to
-revision C's RTL (``make revc-equivalence``); the simulation only proposes. A
-first patch took a reset net that matched on every run while the SRAM outputs
-stood at 0, and the proof stayed open until the SRAM outputs became free
-variables of the simulation too.
+variable is drawn anew, and whose fan-in reads only the wanted registers and
+ports. It never takes a port's own net, which would leave the port without
+its buffer, nor a net wired above M6, whose route would change a held layer,
+and among the others it takes the one with the shortest new branch to the
+gate, so that no small driver takes a long wire. The read-back term stands by
+the ``CTRL`` flip-flop and a spare BUFx4 drives its wire to the port's buffer.
+The result is proved equivalent to revision C's RTL (``make
+revc-equivalence``); the simulation only proposes. Two earlier patches failed
+there: one took a reset net that matched while the SRAM outputs stood at 0,
+another a reset net gated by a condition too rare for the random values; the
+support rule and the SRAM outputs as variables came from them. Sign-off's
+electrical check failed an earlier patch that took ``apb_pwdata[2]``'s own net
+and let the ``CTRL`` flip-flop's QN drive a wire across the APB block.
 
 The AND for the cone is the one gate on a critical path. Revision B's path from
 the ``serialize`` flip-flop through the cone keeps +37.4 ps at 1066.7 MHz (flow

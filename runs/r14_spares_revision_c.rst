@@ -132,3 +132,9 @@ Revision C's bench (``make revc-bench``, ``revc-bench-fail``, ``revc-traces``,
 ``revc-traces-fail``, ``revc-mutants``) passed at both grades: twelve runs, the crossed benches
 failing as they must, the port traces of revision B's bench with bit 2 cleared equal on B and C
 (105,131 ``clk`` and 11,207 ``pclk`` cycles at 937.5 MHz), and 13 of 13 mutants caught.
+
+After this record, sign-off's electrical check failed the first revision-C patch at both grades
+(a slew over 0.32 ns on long new branches of small drivers, and ``apb_pwdata[2]``'s own net taken
+without its buffer), and the 1066.7 MHz proof failed a patch that took a reset net gated by a
+rare condition. The patch rules changed at commit e8eb428; r15 has the patch that was signed
+off (16 spares at both grades).

@@ -149,3 +149,13 @@ figure.
      - 0
      - 21,347
      - r13_release_1_0_repeat.rst
+   * - r14
+     - fc82e69 to 3fa01ae
+     - spares in revision A, revision B again, revision C metal-only, both grades (flow extraction)
+     - 937.5 MHz A / B / C +42.4 / +32.0 / +33.0; 1066.7 MHz +17.5 / +24.8 / +12.0
+     - 0
+     - +5.9 to +6.3
+     - 0
+     - 0
+     - 21,347
+     - r14_spares_revision_c.rst
