@@ -9,7 +9,7 @@ GDS_TIMES_CASES := tests/cases/gds_times
 .PHONY: gds-times gds-times-fail gds-repeat
 
 gds-times:
-	$(GDS_TIMES) $(BUILD)/final.gds $(ECO_DIR)/final.gds
+	$(GDS_TIMES) $(BUILD)/final.gds $(ECO_DIR)/final.gds $(REVC_DIR)/final.gds
 
 # A GDS written with KLayout's default options carries the clock's time and must fail. A copy
 # at the fixed time passes, and the same copy cut short must fail.

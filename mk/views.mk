@@ -3,7 +3,7 @@
 # kit's slow Liberty, as chip integration gets them. The targets read the views as they are and
 # never build them.
 VIEW_SDC_DIR := build/view_sdc$(GRADE_SUFFIX)
-VIEW_FOLDERS ?= $(BUILD)/views $(ECO_DIR)/views
+VIEW_FOLDERS ?= $(BUILD)/views $(ECO_DIR)/views $(REVC_DIR)/views
 VIEW_SDC_FILES := $(notdir $(SDC_FUNC) $(SDC_SHIFT))
 VIEW_SDC_CASES := tests/cases/view_sdc
 VIEW_SDC_CHECK = env -u RAT_GRADE sta -no_splash -exit scripts/view_sdc.tcl
