@@ -503,16 +503,38 @@ def main():
 
     made = {}
 
+    def nearest_cell(net, near):
+        names = [netlist.driver[net][0]] + [name for name, _ in netlist.loads[net]]
+        return min((name for name in names if name in places),
+                   key=lambda name: abs(place(name)[0] - near[0]) + abs(place(name)[1] - near[1]))
+
+    buffers = {}
+
+    def buffered(net, near, role):
+        """The net itself when the new branch is short; else a spare BUFx4 by the net's nearest
+        cell drives the long branch, so the net's own driver takes one small load."""
+        anchor = place(nearest_cell(net, near))
+        if abs(anchor[0] - near[0]) + abs(anchor[1] - near[1]) <= LONG_WIRE_UM:
+            return net
+        if net in buffers:
+            return buffers[net]
+        driver = take("BUFx4", anchor, f"{role}, wire from the net's nearest cell")
+        connect(driver, "A", net)
+        connect(driver, "Y", f"revc_{driver}_y")
+        buffers[net] = f"revc_{driver}_y"
+        return buffers[net]
+
     def signal(target, near, want_inverted, role, module):
         """A net carrying target, or its complement when want_inverted; an INV spare if needed."""
         if (target, want_inverted) in made:
             return made[(target, want_inverted)]
         net = nearest_net(target, near, want_inverted)
         if net is not None:
-            return net
+            return buffered(net, near, f"{role}: {target}")
         source = nearest_net(target, near, not want_inverted)
         if source is None:
             fail(f"no net computes {target}")
+        source = buffered(source, near, f"{role}: {target}")
         inverter = take("INVx1", near, f"{role}: inverted {target}")
         new = f"revc_{target}{'_n' if want_inverted else ''}"
         connect(inverter, "A", source)
@@ -524,7 +546,7 @@ def main():
         """The load (condition & reset_n) or hold (~condition & reset_n) term of a register."""
         name = f"{condition}_{kind}"
         if nearest_net(name, near, False) is not None:
-            return nearest_net(name, near, False)
+            return buffered(nearest_net(name, near, False), near, f"{role}: {kind} term")
         gate = take("AND2x2", near, f"{role}: {kind} term")
         connect(gate, "A", signal({"ctrl": "ctrl_write"}.get(condition, condition), near, kind == "hold", role, module))
         connect(gate, "B", signal(reset, near, False, role, module))
