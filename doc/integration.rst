@@ -255,6 +255,6 @@ From release 1.2 revision A carries spare cells (the plan, Spare cells): 28 modu
 two ties and two or three flip-flops, 591 cells in all, in two bands under and over the SRAM
 row, at the APB block and by the control handshake, none within 32 um by 22 um of the ECO
 buffers. Their gates are tied low and unloaded; their flip-flops are on the trees, the core and
-APB ones on the scan chains. Revision C takes 16 of them at each grade. The spares add a few
+APB ones on the scan chains. Revision C takes 17 of them at 937.5 MHz and 19 at 1066.7 MHz. The spares add a few
 leaf loads to each tree and a few scan flip-flops to each chain (chains 0 to 7 hold 954 or 955
 flip-flops, chain 8 holds 34), so scan patterns of release 1.1 do not fit release 1.2.

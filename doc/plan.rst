@@ -740,8 +740,11 @@ variable is drawn anew, and whose fan-in reads only the wanted registers and
 ports. It never takes a port's own net, which would leave the port without
 its buffer, nor a net wired above M6, whose route would change a held layer,
 and among the others it takes the one with the shortest new branch to the
-gate, so that no small driver takes a long wire. The read-back term stands by
-the ``CTRL`` flip-flop and a spare BUFx4 drives its wire to the port's buffer.
+gate, so that no small driver takes a long wire; where that branch is still
+longer than 40 um, a spare BUFx4 by the net's nearest cell drives it. The
+read-back term stands by the ``CTRL`` flip-flop and a spare BUFx4 drives its
+wire to the port's buffer. The patch takes 17 spares at 937.5 MHz and 19 at
+1066.7 MHz and routes 35 and 39 nets.
 The result is proved equivalent to revision C's RTL (``make
 revc-equivalence``); the simulation only proposes. Two earlier patches failed
 there: one took a reset net that matched while the SRAM outputs stood at 0,

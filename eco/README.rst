@@ -245,6 +245,6 @@ netlist and extraction. Revision C changes M1 to M6 and V1 to V5; sign-off's fro
 the base layers, M7 to M9 and V6 to V8 against revision B's routed DEF, and a goal bars any
 added, removed, moved or resized cell.
 
-At 937.5 MHz the patch takes 16 spares and routes 33 nets; at 1066.7 MHz 16 spares and 34 nets,
+At 937.5 MHz the patch takes 17 spares and routes 35 nets; at 1066.7 MHz 19 spares and 39 nets,
 with the AND by revision B's cone in an SLVT module. Run r14 gives the flow's figures and the
 attempts at the faster grade, and r15 sign-off's.
