@@ -22,6 +22,16 @@ drc-draws:
 	    code=$$?; echo "seed $$seed: exit $$code, $$(grep -m1 'drc ' $$out.log)"; \
 	done
 
+# Only draws that judged the level's current layout, and passed, count.
 drc-coverage:
-	python3 scripts/drc_windows.py $(wildcard build/signoff/$(DRC_LEVEL)/drc) \
-	    $(sort $(wildcard build/signoff/$(DRC_LEVEL)_drc*/drc)) --grid $(DRC_GRID)
+	@def=$$(python3 -c 'import re, sys; print(re.search(r"^def\s*=\s*\"([^\"]+)\"", open(sys.argv[1]).read(), re.M).group(1))' signoff/$(DRC_LEVEL).toml); \
+	folders=""; \
+	for out in build/signoff/$(DRC_LEVEL) $(sort $(wildcard build/signoff/$(DRC_LEVEL)_drc*)); do \
+	    [ -d $$out/drc ] || continue; \
+	    if [ -f $$out/report.json ] && python3 -c 'import hashlib, json, sys; r = json.load(open(sys.argv[1])); \
+	        sys.exit(0 if r["checks"]["drc"]["status"] == "pass" and r["inputs"].get(sys.argv[2]) == hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() else 1)' \
+	        $$out/report.json $$def 2> /dev/null; then folders="$$folders $$out/drc"; \
+	    else echo "not counted: $$out (no passing draw of the current $$def)"; fi; \
+	done; \
+	[ -n "$$folders" ] || { echo "no passing draw of $$def"; exit 1; }; \
+	python3 scripts/drc_windows.py $$folders --grid $(DRC_GRID)
