@@ -159,3 +159,13 @@ figure.
      - 0
      - 21,347
      - r14_spares_revision_c.rst
+   * - r15
+     - 6c5a6c3 (A, B), d47ef43 (C)
+     - sign-off records of rat, rat_eco, rat_c, rat_1067, rat_1067_c, all PASS (not release runs)
+     - 937.5 MHz A / B / C +38.3 / +38.3 / +38.1; 1066.7 MHz A / C +18.5 / +25.6
+     - 0
+     - +8.1 to +8.6
+     - 0
+     - 0
+     - 21,347
+     - r15_records_1_2.rst
