@@ -333,7 +333,9 @@ Later findings
        pending list with its figure and is released unsigned; the spares by
        the allocation term take revision B's SLVT flavour.
      - run r14: at 1066.7 MHz three ways of building the jump term missed
-       (-53, -47 and -18 ps at the flow's extraction)
+       (-53, -47 and -18 ps at the flow's extraction) and a fourth, routed on
+       M2 to M6, met; run r15: ``rat_1067_c`` passes with +25.6 ps and the
+       allocation term at +19.2 ps, so the pending list stays empty
    * - DR31
      - Dense spares around the ECO buffers would take the filler runs that
        revision B's new gates use and push its cone onto allocation paths.
