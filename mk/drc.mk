@@ -11,6 +11,7 @@ DRC_GRID := 33 7
 .PHONY: drc-draws drc-coverage
 
 drc-draws:
+	@mkdir -p build/signoff
 	@for seed in $(DRC_SEEDS); do \
 	    out=build/signoff/$(DRC_LEVEL)_drc$$seed; \
 	    def=$$(python3 -c 'import re, sys; print(re.search(r"^def\s*=\s*\"([^\"]+)\"", open(sys.argv[1]).read(), re.M).group(1))' signoff/$(DRC_LEVEL).toml); \
