@@ -51,20 +51,20 @@ rat_1067_c,wire_length_um,554807
 rat_1067_eco,bench_ops_per_cycle,2
 rat_1067_eco,bench_workload_end_ns,2141
 rat_1067_eco,bench_workload_start_ns,265
-rat_1067_eco,cell_area_um2,7982.11
+rat_1067_eco,cell_area_um2,8044.97
 rat_1067_eco,core_area_um2,21346.6
 rat_1067_eco,die_area_um2,22198
-rat_1067_eco,eco_changed_cells,97
+rat_1067_eco,eco_changed_cells,180
 rat_1067_eco,excepted_endpoints,280
 rat_1067_eco,exceptions,14
-rat_1067_eco,hold_slack_ns,0.008997
+rat_1067_eco,hold_slack_ns,0.008086
 rat_1067_eco,max_delays_ns,2.8125
 rat_1067_eco,period_ns,0.9375
-rat_1067_eco,power_mw,140.855
-rat_1067_eco,setup_slack_ns,0.036567
+rat_1067_eco,power_mw,140.777
+rat_1067_eco,setup_slack_ns,0.026535
 rat_1067_eco,synth_cells,48310
-rat_1067_eco,timed_endpoints,36002
-rat_1067_eco,wire_length_um,551098
+rat_1067_eco,timed_endpoints,36114
+rat_1067_eco,wire_length_um,554013
 rat_c,bench_ops_per_cycle,2
 rat_c,bench_workload_end_ns,2423
 rat_c,bench_workload_start_ns,291
