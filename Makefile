@@ -246,6 +246,7 @@ signoff: gds
 	$(MAKE) views-sdc-check || status=1; \
 	$(MAKE) views-sdc-check-fail || status=1; \
 	$(MAKE) views-timing-fail || status=1; \
+	$(MAKE) views-lift-fail || status=1; \
 	$(MAKE) gds-times || status=1; \
 	$(MAKE) gds-times-fail || status=1; \
 	$(MAKE) gds-repeat || status=1; \
@@ -294,8 +295,10 @@ define write_views
 	grep -v set_driving_cell $(1)/views/$(notdir $(SDC_FUNC)) > $(1)/views/timing_model.sdc
 	for corner in slow fast; do \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(1)/views VIEWS_SDC=$(1)/views/timing_model.sdc \
-	    STAGE_INPUT=$(1)/final.odb STAGE_SPEF=$(1)/final.spef \
+	    STAGE_INPUT=$(1)/final.odb STAGE_SPEF=$(1)/final.spef VIEW_LIFT=$(1)/view_sdc/lift_$$corner.txt \
 	    $(PNR_RUN) -log $(1)/views/$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	    grep "^VIEW LIFT" $(1)/views/$$corner.log; \
+	    python3 scripts/view_lift.py $(1)/views/rat_$$corner.lib $(1)/view_sdc/lift_$$corner.txt || exit 1; \
 	done
 	cd $(1)/views && files=$$(ls) && sha256sum $$files > SHA256SUMS
 	@ls $(1)/views

@@ -188,6 +188,29 @@ inputs of a gate that carry one signal switch together, where OpenSTA, which sig
 switches them one at a time. The views are now written with that off (``tools/README.rst``),
 which changes the Liberty files of release 1.0's views and nothing else in them.
 
+The views of release 1.2 failed it again, on revisions B and C at 937.5 MHz, this time
+optimistic: the setup of ``rcv_epoch`` read 7.9 ps (SS) and 4.0 ps (FF) later in the view than in
+flat timing. The worst path from ``rcv_epoch`` runs through a full adder from its carry output
+``CON`` to its sum output ``SN``, an arc that starts at an output pin, and the view writer leaves
+every such path out: flat timing with the adders' ``CON`` to ``SN`` arcs disabled gives the view's
+figures to 0.03 ps (1054.95 against 1054.92 ps, SS, fall). Revision A's worst path from
+``rcv_epoch`` runs the same way, but its direct arcs came within 1.7 ps of it. The kit's full
+adder ``FAx1`` and half adder ``HAxp5`` carry such arcs; the block has 55 to 61 of them.
+
+The session that writes the views therefore finds the ports that those adders reach
+(``flow/views.tcl``, "Output-to-output arcs"). It times each port's setup and hold with the arcs
+and again without them, as the writer sees the block, and lists each check that the arcs make
+later. ``scripts/view_lift.py`` then raises every value of that check's table in the view by the
+difference, and names each lifted table in a comment at the head of the view. The lift is taken at
+the table's first points and applied to the whole table. It covers setup and hold only: if the
+arcs made a clock-to-output or input-to-output arc optimistic, the session stops the views,
+because one offset cannot correct a delay table. No output port is reached by these adders in any
+of the six layouts of 1.2, so that stop has not been seen to act. ``make views-lift-fail`` shows
+the lift stopping, with the view unchanged, on a list that names a port the view does not hold, on
+a clock pin that the port has no check with, and on an unparsed line. The lifted check tables are
+those of ``rcv_epoch[0]`` and ``rcv_epoch[1]``, by up to 7.9 ps at SS. The comparison is then
+made against flat timing in OpenSTA, a different timer from the one that measured the lift.
+
 The views' delay arcs (clock to output, input to output) come without the block's derates, while
 their setup and hold arcs include them. The core must therefore put its own 5% cell derates on
 the block's instance, as sign-off asks of every level. Without them the outputs read about 5%

@@ -127,3 +127,27 @@ views-timing-fail:
 	@grep -qE "^FAIL rcv_valid: setup rise: .* \+(49|50)\.[0-9]+ ps optimistic" \
 	    $(VIEW_TIMING_FAIL_DIR)/view.log
 	@echo "the view timing check failed on the shifted setup table of rcv_valid, as it must"
+
+# LIFTED CHECK TABLES
+# scripts/view_lift.py must stop, and leave the view as it was, on a lift that names a port the
+# view does not hold, on one against a clock pin that the port has no check with, and on an
+# unparsed line. Each case is a lift list in tests/cases/view_lift, run on a copy of revision A's
+# slow view.
+VIEW_LIFT_CASES := tests/cases/view_lift
+VIEW_LIFT_FAIL_DIR := $(VIEW_TIMING_DIR)/lift_fail
+
+.PHONY: views-lift-fail
+
+views-lift-fail:
+	rm -rf $(VIEW_LIFT_FAIL_DIR)
+	mkdir -p $(VIEW_LIFT_FAIL_DIR)
+	@for case in no_port wrong_clock unparsed; do \
+	    cp $(BUILD)/views/rat_slow.lib $(VIEW_LIFT_FAIL_DIR)/$$case.lib; \
+	    if python3 scripts/view_lift.py $(VIEW_LIFT_FAIL_DIR)/$$case.lib $(VIEW_LIFT_CASES)/$$case.txt \
+	        > $(VIEW_LIFT_FAIL_DIR)/$$case.log 2>&1; then \
+	        echo "the view lift passed $(VIEW_LIFT_CASES)/$$case.txt"; exit 1; fi; \
+	    cmp -s $(BUILD)/views/rat_slow.lib $(VIEW_LIFT_FAIL_DIR)/$$case.lib || \
+	        { echo "the view lift changed the view on $(VIEW_LIFT_CASES)/$$case.txt"; exit 1; }; \
+	    echo "$$case: $$(tail -1 $(VIEW_LIFT_FAIL_DIR)/$$case.log)"; \
+	done
+	@echo "the view lift stopped on each bad list, as it must"
