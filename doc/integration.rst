@@ -204,12 +204,22 @@ later. ``scripts/view_lift.py`` then raises every value of that check's table in
 difference, and names each lifted table in a comment at the head of the view. The lift is taken at
 the table's first points and applied to the whole table. It covers setup and hold only: if the
 arcs made a clock-to-output or input-to-output arc optimistic, the session stops the views,
-because one offset cannot correct a delay table. No output port is reached by these adders in any
-of the six layouts of 1.2, so that stop has not been seen to act. ``make views-lift-fail`` shows
-the lift stopping, with the view unchanged, on a list that names a port the view does not hold, on
-a clock pin that the port has no check with, and on an unparsed line. The lifted check tables are
-those of ``rcv_epoch[0]`` and ``rcv_epoch[1]``, by up to 7.9 ps at SS. The comparison is then
-made against flat timing in OpenSTA, a different timer from the one that measured the lift.
+because one offset cannot correct a delay table. ``make views-lift-fail`` shows the lift
+stopping, with the view unchanged, on a list that names a port the view does not hold, on a clock
+pin that the port has no check with, and on an unparsed line. The comparison is then made against
+flat timing in OpenSTA, a different timer from the one that measured the lift.
+
+What the lift did in the six layouts of release 1.2 (``view_sdc/lift_slow.txt`` and
+``lift_fast.txt`` of each revision, written by the release runs of run r16 and by ``make views``,
+``make eco-views`` and ``make revc-views`` on the same commit):
+
+- 937.5 MHz, revisions A, B and C: 60 or 61 adder arcs reach three inputs and no output; four
+  setup tables are lifted, rise and fall of ``rcv_epoch[0]`` and ``rcv_epoch[1]``, by 3.9 to 7.9 ps
+  at SS and 0.8 to 4.0 ps at FF. No hold table is lifted.
+- 1066.7 MHz, revisions A, B and C: 55 or 56 adder arcs reach one input and no output; its worst
+  paths do not pass them, so no table is lifted.
+
+No output port is reached in any of the six, so the stop on a delay arc has not been seen to act.
 
 The views' delay arcs (clock to output, input to output) come without the block's derates, while
 their setup and hold arcs include them. The core must therefore put its own 5% cell derates on
