@@ -8,7 +8,7 @@ DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13
 DRC_JOBS ?= 4
 DRC_GRID := 33 7
 
-.PHONY: drc-draws drc-coverage
+.PHONY: drc-draws drc-coverage drc-windows-check
 
 drc-draws:
 	@mkdir -p build/signoff
@@ -36,3 +36,22 @@ drc-coverage:
 	done; \
 	[ -n "$$folders" ] || { echo "no passing draw of $$def"; exit 1; }; \
 	python3 scripts/drc_windows.py $$folders --grid $(DRC_GRID)
+
+# The window placer on written windows (tests/cases/drc_windows): it must place the good pair on
+# cells 3,2 and 18,4, the second by its routing although its device shapes lie in 17,4, and stop
+# on a doubled window, a missing die boundary, missing routing and a window over two cells.
+DRC_WINDOW_CASES := build/drc_windows_cases
+
+drc-windows-check:
+	rm -rf $(DRC_WINDOW_CASES)
+	python3 tests/cases/drc_windows/make_windows.py $(DRC_WINDOW_CASES)
+	@python3 scripts/drc_windows.py $(DRC_WINDOW_CASES)/good --grid $(DRC_GRID) > $(DRC_WINDOW_CASES)/good.log 2>&1 || \
+	    { cat $(DRC_WINDOW_CASES)/good.log; echo "the window placer failed on the good windows"; exit 1; }
+	@grep -qx "$(DRC_WINDOW_CASES)/good: 2 windows: 3,2 18,4" $(DRC_WINDOW_CASES)/good.log || \
+	    { cat $(DRC_WINDOW_CASES)/good.log; echo "the window placer put the good windows elsewhere"; exit 1; }
+	@for case in twice nodie norouting wide; do \
+	    if python3 scripts/drc_windows.py $(DRC_WINDOW_CASES)/$$case --grid $(DRC_GRID) > $(DRC_WINDOW_CASES)/$$case.log 2>&1; then \
+	        echo "the window placer passed $$case"; exit 1; fi; \
+	    echo "$$case: $$(tail -1 $(DRC_WINDOW_CASES)/$$case.log)"; \
+	done
+	@echo "DRC WINDOWS PASS: good windows placed on 3,2 and 18,4; doubled, boundless, unrouted and wide windows stopped"

@@ -78,6 +78,7 @@ step reset-xcheck make reset-xcheck
 step reset-xcheck-fail make reset-xcheck-fail
 step scan-shift make scan-shift
 step scan-shift-fail make scan-shift-fail
+step drc-windows make drc-windows-check
 finish_step port-traces-fail
 finish_step eco-bench-fail
 finish_step revc-bench

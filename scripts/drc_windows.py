@@ -7,36 +7,48 @@ import sys
 
 import klayout.db as db
 
-# A window's GDS holds the cells that touch the window, whole, so their device shapes cover the
-# window with a margin of up to a scan flop's width. The centre of those shapes then lies in the
-# window's grid cell. The die boundary on 235/0 gives the grid.
-CHECKED_LAYERS = [(1, 0), (2, 0), (13, 0)]
+# A window's GDS holds the cells that touch the window whole, so their device shapes stick out of
+# it by up to a scan flop's width, while its routing is clipped at the window's edges across the
+# wires' direction: the vertical layers M3, M5 and M7 at its left and right edges, the horizontal
+# layers M4 and M6 at its bottom and top. M5 and M6 carry the supply straps over the whole die, so
+# every window holds both. The window is then that box, and it must lie in one grid cell of the die
+# boundary on 235/0, grown by the window's halo. A window over an SRAM holds few device shapes,
+# whose centre can lie in the next cell, so they no longer place it.
+VERTICAL_LAYERS = [(30, 0), (50, 0), (70, 0)]
+HORIZONTAL_LAYERS = [(40, 0), (60, 0)]
 BOUNDARY_LAYER = (235, 0)
-MARGIN_UM = 7.0
+HALO_UM = 1.0
+
+
+def layers_box(layout, top, layers):
+    shapes = db.Region()
+    for number, datatype in layers:
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            shapes += db.Region(top.begin_shapes_rec(index))
+    return None if shapes.is_empty() else shapes.bbox().to_dtype(layout.dbu)
 
 
 def window_cell(path, columns, rows):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    boundary = db.Region(top.begin_shapes_rec(layout.layer(*BOUNDARY_LAYER)))
-    if boundary.is_empty():
+    die = layers_box(layout, top, [BOUNDARY_LAYER])
+    if die is None:
         sys.exit(f"{path}: no die boundary on {BOUNDARY_LAYER}")
-    die = boundary.bbox().to_dtype(layout.dbu)
     width = die.width() / columns
     height = die.height() / rows
-    shapes = db.Region()
-    for number, datatype in CHECKED_LAYERS:
-        shapes += db.Region(top.begin_shapes_rec(layout.layer(number, datatype)))
-    if shapes.is_empty():
-        sys.exit(f"{path}: no shapes on the device layers")
-    box = shapes.bbox().to_dtype(layout.dbu)
+    across = layers_box(layout, top, VERTICAL_LAYERS)
+    along = layers_box(layout, top, HORIZONTAL_LAYERS)
+    if across is None or along is None:
+        sys.exit(f"{path}: no routing on {VERTICAL_LAYERS if across is None else HORIZONTAL_LAYERS}")
+    box = db.DBox(across.left, along.bottom, across.right, along.top)
     column = int((box.center().x - die.left) // width)
     row = int((box.center().y - die.bottom) // height)
     cell = db.DBox(die.left + column * width, die.bottom + row * height,
                    die.left + (column + 1) * width, die.bottom + (row + 1) * height)
-    if not box.inside(cell.enlarged(MARGIN_UM, MARGIN_UM)):
-        sys.exit(f"{path}: shapes span {box}, beyond grid cell {column},{row} ({cell})")
+    if not box.inside(cell.enlarged(HALO_UM, HALO_UM)):
+        sys.exit(f"{path}: window {box} lies beyond grid cell {column},{row} ({cell})")
     return column, row
 
 
