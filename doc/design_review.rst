@@ -286,7 +286,9 @@ Later findings
      - A release is one ``make signoff`` from an empty build folder at one
        commit; ``make signoff`` builds and signs off revisions A, B and C in
        turn, and the record names that commit.
-     - the release runs of release 1.2 (not yet run; see the README)
+     - run r16: one ``make signoff`` per grade from an empty build folder at
+       commit 4d1405b built all three revisions and gave SIGNOFF PASS on
+       all six levels
    * - DR26
      - Sign-off's DRC has judged 103 to 105 of the 231 windows of each
        released layout; the rest were never judged.

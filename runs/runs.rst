@@ -169,3 +169,13 @@ figure.
      - 0
      - 21,347
      - r15_records_1_2.rst
+   * - r16
+     - 4d1405b
+     - release 1.2: one release run per grade from an empty build folder, all six levels PASS; DRC draws
+     - 937.5 MHz A / B / C +38.3 / +38.3 / +38.1; 1066.7 MHz +18.5 / +26.5 / +25.6
+     - 0
+     - +8.1 to +8.6
+     - 0
+     - 0
+     - 21,347
+     - r16_release_1_2.rst
