@@ -297,7 +297,9 @@ Later findings
        get further seeded draws, the same seeds on each layout, up to the
        number of draws that the plan states; windows still not judged are
        listed in the README.
-     - the draws of run r15 and later (the README lists what has run)
+     - run r16: release draw and seeds 2 to 13 on revisions A and C of both
+       grades, all passing, 185 and 186 of 231 windows judged; the 45 or 46
+       left are listed in the README
    * - DR27
      - The base had no spare cells, so revision B's successor could not be
        a metal-only change.
@@ -313,7 +315,8 @@ Later findings
      - major
      - As DR26: revision A and C at both grades, the same seeds, a stated
        number of draws, unjudged windows listed.
-     - the draws of run r15 and later
+     - run r16: the same seeds on A and C of each grade, stopped at seed 13
+       as planned, unjudged windows listed
    * - DR29
      - Revision B's bench writes random values to ``CTRL`` and expects
        ``CTRL`` to read 2 after a write of 0xFFFFFFFE; on revision C bit 2

@@ -235,11 +235,69 @@ allocation group of revision C holds the new bit's path into the jump term.
 DRC draws
 ---------
 
-The plan's further draws (``doc/plan.rst``, DRC coverage) run with ``make drc-draws
-DRC_LEVEL=NAME DRC_SEEDS=N DRC_JOBS=2`` in a second checkout of the same commit, on copies of the
-release runs' ``design.json``, ``synth.v``, ``final.def`` and ``final.gds``. Draws of an earlier
-machine were lost with it and are not counted. At the time of this commit the draws are still
-running; the table and the window counts are written when they end.
+The plan's further draws (``doc/plan.rst``, DRC coverage) ran with ``make drc-draws
+DRC_LEVEL=NAME DRC_SEEDS=N DRC_JOBS=2``, seven at a time, in a second checkout of commit 4d1405b, on
+copies of the release runs' ``design.json``, ``synth.v``, ``final.def`` and ``final.gds``
+(byte-identical, checked by SHA-256 before and by each draw's report after). Each draw is a
+``signoff run --only drc --seed N`` of its own and judged 47 windows. The release runs' own draws
+count as the first draw of each level. Draws of an earlier machine were lost with it and are not
+counted. Every draw passed; ``make drc-coverage DRC_LEVEL=NAME`` counted the windows with the
+window placer of commit 02d988d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draws (seed: DRC seconds), all PASS
+     - windows judged
+     - not judged
+   * - ``rat`` (revision A, 937.5 MHz)
+     - release: 1710, 2: 1246, 3: 1227, 4: 1179, 5: 1345, 6: 1136, 7: 1059, 8: 1018, 9: 1012, 10: 1062, 11: 1291, 12: 1315, 13: 1141
+     - 185 of 231
+     - 46
+   * - ``rat_c`` (revision C, 937.5 MHz)
+     - release: 1702, 2: 1131, 3: 1115, 4: 1046, 5: 1083, 6: 1110, 7: 1059, 8: 956, 9: 1010, 10: 1251, 11: 1288, 12: 1138, 13: 1027
+     - 185 of 231
+     - 46
+   * - ``rat_1067`` (revision A, 1066.7 MHz)
+     - release: 1819, 2: 1250, 3: 1196, 4: 1186, 5: 1120, 6: 1121, 7: 1056, 8: 966, 9: 1035, 10: 1043, 11: 1257, 12: 1151, 13: 1133
+     - 186 of 231
+     - 45
+   * - ``rat_1067_c`` (revision C, 1066.7 MHz)
+     - release: 1656, 2: 1082, 3: 1091, 4: 1045, 5: 1100, 6: 1098, 7: 1061, 8: 989, 9: 1039, 10: 1238, 11: 1281, 12: 1179, 13: 1002
+     - 186 of 231
+     - 45
+   * - ``rat_eco`` (revision B, 937.5 MHz)
+     - release: 1928, 2: 1455, 3: 1457
+     - 106 of 231
+     - 125
+   * - ``rat_1067_eco`` (revision B, 1066.7 MHz)
+     - release: 2056, 2: 1182, 3: 1160
+     - 104 of 231
+     - 127
+
+The windows are cells of a 33 by 7 grid over the die (9.97 by 9.64 um each), column from the
+left, row from the bottom. Revisions A and C of a grade drew the same windows seed by seed, so
+they leave the same windows unjudged. With the plan's twelve further seeds run, its draws stop;
+these windows have not been judged by any draw:
+
+- 937.5 MHz, revisions A and C (46): 10,0 0,1 9,1 12,1 13,1 24,1 32,1 10,2 11,2 13,2 22,2 24,2 29,2 31,2 32,2 0,3 1,3 3,3 4,3 7,3 8,3 13,3 14,3 22,3 26,3 31,3 32,3 0,4 3,4 4,4 7,4 8,4 10,4 11,4 14,4 22,4 24,4 32,4 0,5 13,5 25,5 32,5 0,6 14,6 25,6 32,6
+- 1066.7 MHz, revisions A and C (45): 11,0 25,0 0,1 11,1 24,1 32,1 1,2 8,2 10,2 11,2 21,2 22,2 24,2 25,2 29,2 31,2 0,3 1,3 3,3 4,3 7,3 8,3 14,3 22,3 26,3 31,3 32,3 0,4 3,4 4,4 8,4 10,4 11,4 14,4 22,4 24,4 32,4 13,5 25,5 32,5 0,6 13,6 14,6 25,6 32,6
+- 937.5 MHz, revision B (125): 0,0 2,0 5,0 10,0 11,0 12,0 24,0 26,0 29,0 30,0 0,1 1,1 9,1 10,1 11,1 12,1 13,1 16,1 21,1 22,1 24,1 25,1 28,1 29,1 31,1 32,1 0,2 2,2 3,2 5,2 7,2 8,2 10,2 11,2 12,2 13,2 14,2 16,2 18,2 20,2 22,2 24,2 25,2 26,2 27,2 28,2 29,2 30,2 31,2 32,2 0,3 1,3 2,3 3,3 4,3 5,3 7,3 8,3 9,3 10,3 12,3 13,3 14,3 15,3 18,3 20,3 22,3 25,3 26,3 27,3 28,3 31,3 32,3 0,4 1,4 2,4 3,4 4,4 5,4 6,4 7,4 8,4 10,4 11,4 12,4 14,4 16,4 17,4 18,4 20,4 21,4 22,4 24,4 25,4 28,4 29,4 31,4 32,4 0,5 1,5 2,5 4,5 6,5 8,5 11,5 13,5 20,5 24,5 25,5 32,5 0,6 1,6 2,6 9,6 13,6 14,6 15,6 23,6 24,6 25,6 27,6 29,6 30,6 31,6 32,6
+- 1066.7 MHz, revision B (127): 0,0 1,0 2,0 5,0 11,0 12,0 24,0 25,0 26,0 29,0 30,0 0,1 1,1 11,1 12,1 13,1 15,1 16,1 19,1 21,1 22,1 24,1 25,1 26,1 29,1 31,1 32,1 0,2 1,2 2,2 3,2 5,2 6,2 7,2 8,2 9,2 10,2 11,2 12,2 13,2 14,2 16,2 18,2 20,2 21,2 22,2 24,2 25,2 26,2 27,2 28,2 29,2 30,2 31,2 0,3 1,3 2,3 3,3 4,3 5,3 7,3 8,3 9,3 10,3 12,3 13,3 14,3 15,3 18,3 20,3 21,3 22,3 25,3 26,3 27,3 28,3 31,3 32,3 0,4 1,4 2,4 3,4 4,4 5,4 7,4 8,4 10,4 11,4 12,4 14,4 16,4 18,4 20,4 21,4 22,4 24,4 25,4 28,4 29,4 31,4 32,4 0,5 1,5 2,5 4,5 6,5 8,5 11,5 13,5 20,5 24,5 25,5 32,5 0,6 1,6 2,6 9,6 13,6 14,6 23,6 24,6 25,6 27,6 29,6 30,6 31,6 32,6
+
+The plan expected about a twentieth of the windows left if the draws were uniform; a fifth is
+left. At 937.5 MHz, 11 of the 46 lie in columns 0 and 32 at the die's ends and 26 more in rows 2
+to 4, the rows of the SRAM strip, so the draw seems to reach those less often; how sign-off
+weighs its draw was not read.
+
+The window placer was changed before these counts (commit 02d988d). It had placed each window by
+the centre of its device shapes; beside an SRAM, where few cells stand, those shapes lay in the
+next cell, which put one window of seed 2 (cell 24,3 counted as 25,3) and one of seed 3 (29,3
+counted as 28,3) one cell off and stopped the count of seed 5 (two windows on one cell). It now
+takes each window's box from its routing, which sign-off clips at the window's edges, and
+``make drc-windows-check`` tests it on written windows. The window counts of r09, r12 and r15
+were made with the old placer and may hold such misplacements.
 
 Not run or not checked
 ----------------------
