@@ -537,12 +537,14 @@ DRC draws
 ---------
 
 The plan's further draws (``doc/plan.rst``, DRC coverage), seeds 2 to 13 on revisions A and C of
-both grades, began one or two at a time beside the working and release runs, on the working
-layouts of commit fc6d58d, which are byte-identical to the release runs' (SHA-256 of each
-``final.def`` and ``final.gds``), with ``make drc-draws DRC_LEVEL=NAME DRC_SEEDS=N DRC_JOBS=2``.
-Each draw is a ``signoff run --only drc --seed N`` of its own; each judged 47 windows, and every
-one passed. The draw folders were copied beside the release runs' own, and ``make drc-coverage
-DRC_LEVEL=NAME`` counted the windows.
+both grades and seeds 2 and 3 on revision B, ran on the working layouts of commit fc6d58d, which are
+byte-identical to the release runs' (SHA-256 of each ``final.def`` and ``final.gds``), with ``make
+drc-draws DRC_LEVEL=NAME DRC_SEEDS=N DRC_JOBS=2`` (seeds 2 to 11 on A and 2 to 10 on C, one or two
+at a time beside the working and release runs) and ``DRC_JOBS=3`` (the rest, four at a time on an
+otherwise idle machine). Each draw is a ``signoff run --only drc --seed N`` of its own; each judged
+47 windows, and every one passed. The draw folders were copied beside the release runs' own, and
+``make drc-coverage DRC_LEVEL=NAME`` counted the windows. ``runs/r19/drc_NAME.txt`` holds each
+draw's verdict line and the count.
 
 .. list-table::
    :header-rows: 1
@@ -551,21 +553,30 @@ DRC_LEVEL=NAME`` counted the windows.
      - draws, all PASS
      - windows judged, of 231
    * - ``rat``
-     - release, seeds 2 to 11
-     - 180
+     - release, seeds 2 to 13
+     - 189
    * - ``rat_1067``
-     - release, seeds 2 to 11
-     - 180
+     - release, seeds 2 to 13
+     - 188
    * - ``rat_c``
-     - release, seeds 2 to 10
-     - 176
+     - release, seeds 2 to 13
+     - 189
    * - ``rat_1067_c``
-     - release, seeds 2 to 10
-     - 178
+     - release, seeds 2 to 13
+     - 188
+   * - ``rat_eco``
+     - release, seeds 2 and 3
+     - 104
+   * - ``rat_1067_eco``
+     - release, seeds 2 and 3
+     - 106
 
-Seeds 12 and 13 on revision A and 11 to 13 on revision C have not run: the draws stopped when the
-machine's disk filled with their folders, and the draws that were cut off then are not counted.
-The README lists the windows that no draw has judged so far. Revision B has its release draw alone.
+The README lists the 42 or 43 windows of each level that no draw judged. Revision B, whose base
+is revision A's, gets its release draw and seeds 2 and 3, as the plan gives it (``DRC_JOBS=3``,
+four draws at a time on an otherwise idle machine); the files of ``runs/r19/`` list the windows
+that its draws did not judge. A first attempt at seeds 12 and 13 on A and 11 to 13 on C stopped when the
+machine's disk filled with draw folders; those cut-off draws were deleted and run again from the
+start.
 
 Not checked
 -----------
