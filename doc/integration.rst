@@ -41,8 +41,12 @@ Resets
 ------
 
 - ``rst_n`` and ``presetn`` are asynchronous, active low, and synchronized inside the block.
-- ``rst_n`` must stay low for at least three ``pclk`` periods, so that the APB side sees every
-  core reset and sends the control values again.
+- A domain is reset only at edges of its own clock, and its state is undefined until its first
+  resetting edge. Each reset must therefore stay low while its own clock gives at least three
+  edges. ``rst_n`` must also stay low while ``pclk`` gives three edges, so that the APB side sees
+  every core reset, and at power-up it must not rise before the APB side has been reset. A debug
+  read needs ``clk``: one made while ``clk`` is stopped, or before the core domain's first reset,
+  can wait in its access phase until ``clk`` runs.
 - After a core reset the unit renames nothing until the control values have arrived from the
   APB side. ``pclk`` must therefore run and ``presetn`` be high for the core to start.
   ``dec_ready`` stays low until then.
@@ -295,8 +299,8 @@ All three revisions have the same outline, pins, macros, power grid and clock tr
 floorplan takes any of them. The abstracts differ only in obstruction shapes on the lower
 layers, where revision B's cells stand and revision C's wires run. Revision C keeps revision B's
 base layers and M7 to M9 with their vias: a C stepping needs new masks for M1 to M6 and vias V1
-to V5 only. Software that writes ``CTRL`` must write bit 2 as 0 on revisions A and B, which
-ignore it, unless it reads the revision first.
+to V5 only. Revisions A and B ignore a write of ``CTRL`` bit 2 and read it as 0, so software
+tells revision C from them by writing the bit and reading it back.
 
 From release 1.2 revision A carries spare cells (the plan, Spare cells). In release 1.3 there
 are 29 modules of 17 gates (18 in the handshake and allocation-term modules, which are SLVT), two

@@ -372,15 +372,15 @@ Recovery and flush
 ------------------
 
 A recovery presented in cycle *r* names the epoch *e* that the mispredicted
-branch opened. It is applied in cycle *r* + 1 when *e* is open and is not
-``tail`` in that cycle, that is when 1 <= (*e* - ``tail``) mod 8 <= ``live``
-- 1. It then takes effect at edge *r* + 2: ``head`` becomes *e*, the mappings of
-epoch *e* are cleared, and the free-list heads return to the values saved when
-*e* was opened. Epochs after *e* are closed, so their mappings are never seen
-again, and an epoch starts with no mappings whenever it is opened. A recovery
-naming any other epoch is ignored, and the
-ignored-recovery count in ``STATUS`` goes up by one at edge *r* + 2, saturating
-at 255.
+branch opened. The core presents it only after that branch has transferred on
+dispatch, in an earlier cycle. It is applied in cycle *r* + 1 when *e* is open
+and is not ``tail`` in that cycle, that is when 1 <= (*e* - ``tail``) mod 8 <=
+``live`` - 1. It then takes effect at edge *r* + 2: ``head`` becomes *e*, the
+mappings of epoch *e* are cleared, and the free-list heads return to the values
+saved when *e* was opened. Epochs after *e* are closed, so their mappings are
+never seen again, and an epoch starts with no mappings whenever it is opened. A
+recovery naming any other epoch is ignored, and the ignored-recovery count in
+``STATUS`` goes up by one at edge *r* + 2, saturating at 255.
 
 A flush (``rcv_flush``) presented in cycle *f* returns the unit to the committed
 state and is never ignored. Commits presented in the same cycle apply first. At
@@ -511,12 +511,13 @@ the values with held data:
    and the pending flag is set, ``tx_data`` takes ``CTRL`` and ``LIMIT`` as they
    stood before the edge, ``tx_req`` rises and the flag clears (a write at the
    same edge sets it again).
-2. The core synchronizes ``tx_req``. At the ``clk`` edge after the synchronized
-   request is first seen high, the core takes ``tx_data``, raises ``tx_ack``
-   and sets ``core_up``. The values steer renaming from the next cycle.
+2. The core synchronizes ``tx_req``. At the first ``clk`` edge at which the
+   synchronized request is high, the third after the request rises, the core
+   takes ``tx_data``, raises ``tx_ack`` and sets ``core_up``. The values steer
+   renaming from the next cycle.
 3. When the synchronized ``tx_ack`` is seen high, ``tx_req`` falls at that
-   ``pclk`` edge; ``tx_ack`` falls at the ``clk`` edge after the synchronized
-   request is seen low.
+   ``pclk`` edge; ``tx_ack`` falls at the first ``clk`` edge at which the
+   synchronized request is low.
 
 ``core_up`` is 0 in core reset and rises with the first control value taken
 after it. Until then the core renames nothing and ``dec_ready`` is 0. So a
@@ -543,12 +544,12 @@ four wait states.
    (``apb_paddr`` bits 7:2 and whether it is a ``MAP`` entry) held beside it.
    If the synchronized ``core_up`` is 0, no request is raised and the read
    completes in the next cycle with the error.
-2. The core synchronizes ``dbg_req``. At the ``clk`` edge after the
-   synchronized request is first seen high, the core takes the register's
-   value into a holding register and raises ``dbg_ack``. It lowers ``dbg_ack``
-   at the edge after the synchronized request is seen low. The holding
-   register keeps its value through a core reset, so a value taken before a
-   reset is never replaced by 0 without an error.
+2. The core synchronizes ``dbg_req``. At the first ``clk`` edge at which the
+   synchronized request is high, the third after the request rises, the core
+   takes the register's value into a holding register and raises ``dbg_ack``.
+   It lowers ``dbg_ack`` at the first edge at which the synchronized request
+   is low. The holding register keeps its value through a core reset, so a
+   value taken before a reset is never replaced by 0 without an error.
 3. At the ``pclk`` edge where the synchronized ``dbg_ack`` is seen high, the
    APB side copies the held value and lowers ``dbg_req``. ``apb_pready`` is
    high in the next cycle, for exactly one cycle.
@@ -574,8 +575,16 @@ first edge that samples the reset low, and the last one comes one edge after
 the first edge that samples it high. Whatever the ports of that domain present
 in a cycle that ends at a resetting edge is ignored, and no transfer completes
 at such an edge, so ``dec_ready`` and ``dsp_valid`` are 0 in every such
-cycle. ``rst_n`` must stay low for at least three ``pclk`` periods,
-so that the APB side sees every core reset.
+cycle. An APB access whose setup phase falls in the last such cycle completes
+normally in its access phase.
+
+A domain is reset only at edges of its own clock, and its state is undefined
+until its first resetting edge. Each reset must therefore stay low while its
+own clock gives at least three edges. ``rst_n`` must also stay low while
+``pclk`` gives three edges, so that the APB side sees every core reset, and at
+power-up it must not rise before the APB side has been reset. A debug read
+needs ``clk``: one made while ``clk`` is stopped, or before the core domain's
+first reset, can wait in its access phase until ``clk`` runs.
 
 .. list-table::
    :header-rows: 1

@@ -68,16 +68,32 @@
  
  Source ready bits are given under Writeback. The ``branch_mask`` uses the
  ``tail`` of cycle *s*.
-@@ -372,7 +393,7 @@
+@@ -372,29 +393,33 @@
  ------------------
  
  A recovery presented in cycle *r* names the epoch *e* that the mispredicted
--branch opened. It is applied in cycle *r* + 1 when *e* is open and is not
-+branch, jump or return opened. It is applied in cycle *r* + 1 when *e* is open and is not
- ``tail`` in that cycle, that is when 1 <= (*e* - ``tail``) mod 8 <= ``live``
- - 1. It then takes effect at edge *r* + 2: ``head`` becomes *e*, the mappings of
- epoch *e* are cleared, and the free-list heads return to the values saved when
-@@ -387,14 +408,17 @@
+-branch opened. The core presents it only after that branch has transferred on
+-dispatch, in an earlier cycle. It is applied in cycle *r* + 1 when *e* is open
+-and is not ``tail`` in that cycle, that is when 1 <= (*e* - ``tail``) mod 8 <=
+-``live`` - 1. It then takes effect at edge *r* + 2: ``head`` becomes *e*, the
+-mappings of epoch *e* are cleared, and the free-list heads return to the values
+-saved when *e* was opened. Epochs after *e* are closed, so their mappings are
+-never seen again, and an epoch starts with no mappings whenever it is opened. A
+-recovery naming any other epoch is ignored, and the ignored-recovery count in
+-``STATUS`` goes up by one at edge *r* + 2, saturating at 255.
++branch, jump or return opened. The core presents it only after that branch,
++jump or return has transferred on dispatch, in an earlier cycle. It is applied
++in cycle *r* + 1 when *e* is open and is not ``tail`` in that cycle, that is
++when 1 <= (*e* - ``tail``) mod 8 <= ``live`` - 1. It then takes effect at edge
++*r* + 2: ``head`` becomes *e*, the mappings of epoch *e* are cleared, and the
++free-list heads return to the values saved when *e* was opened. Epochs after
++*e* are closed, so their mappings are never seen again, and an epoch starts
++with no mappings whenever it is opened. A recovery naming any other epoch is
++ignored, and the ignored-recovery count in ``STATUS`` goes up by one at edge
++*r* + 2, saturating at 255.
+ 
+ A flush (``rcv_flush``) presented in cycle *f* returns the unit to the committed
+ state and is never ignored. Commits presented in the same cycle apply first. At
  edge *f* + 2 ``head`` becomes ``tail``, every epoch's mappings are cleared, and
  each free-list head is set to its tail minus ``N``, so exactly the tags of
  uncommitted writers return to the free list. A flush presented with a recovery
@@ -97,7 +113,7 @@
    the operation itself is kept, and its commit is presented before the flush or
    in the same cycle
  
-@@ -463,7 +487,7 @@
+@@ -463,7 +488,7 @@
       - 0
       - bit 0 ``throttle``: rename at most one group every two cycles; bit 1
         ``serialize``: a group holding a conditional branch waits until only

@@ -26,7 +26,7 @@
  epochs opened by older operations of its own group (0 for slot 0, 0 or 1 for
  slot 1) and ``live`` and the limit are taken at the start of cycle *s*.
  Otherwise it opens none and is renamed like any other operation. A jump or
-@@ -487,7 +490,9 @@
+@@ -488,7 +491,9 @@
       - 0
       - bit 0 ``throttle``: rename at most one group every two cycles; bit 1
         ``serialize``: a group holding a conditional branch waits until only
@@ -37,7 +37,7 @@
     * - 0x004
       - ``LIMIT``
       - RW
-@@ -516,6 +521,21 @@
+@@ -517,6 +522,21 @@
  first access cycle (no wait state), except a read of a register marked "core",
  which is a debug read of core state and waits for the core as given below.
  
